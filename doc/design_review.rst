@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case worked
+through the plan. The specification (:doc:`plan`, :doc:`interface`) carries
+every fix, and no requirement was eased. Runs named ``test=...`` are runs of
+the top-level testbench (:doc:`testbench`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With 4,096-cycle sweeps a second span's capture ends near cycle 90,000
+       but its transforms wait for the first span's Jones pass, so it ends
+       near 256,900: 166,800 cycles against the bound of 140,672.
+     - high
+     - Spans never overlap. A span opens only at a state-0 sweep that starts
+       after the previous Jones pass has finished.
+     - ``test=workload`` (back-to-back short sweeps, longest span as
+       ``span_cycles``, held by the locked goal)
+   * - R2
+     - Spans start by themselves, so the tables (512 words, about 8,500
+       core cycles to load) are never loaded before a span starts, and a
+       two-register configuration change can straddle a span start.
+     - high
+     - ``RUN`` bit (reset 0) gates span starts. ``IDLE`` status. Tables and
+       configuration are accessed only while idle, and the span captures its
+       configuration at its start.
+     - ``test=busy_access``
+   * - R3
+     - A one-sided reset during a bridge transfer changes the word being
+       sampled, so the core can write a mixed word (0x100 with 0x0234 for
+       0x137 with 0x1234).
+     - high
+     - Holding registers that no reset clears and that load only while the
+       handshake is idle. Unreset synchronizers. The outcome of each
+       in-flight case is specified.
+     - ``test=reset_core``, ``test=reset_reg``
+   * - R4
+     - The region under the notch held front end, engine and Jones unit at
+       90% (base) and 97% (second revision), and did not border the ADC pins.
+     - high
+     - Front end at the east end of the upper band and along the record
+       channel, beside the ADC pins. Per-region area table for both outlines.
+     - Placement of both outlines, per-region utilization in
+       :doc:`floorplan`, congestion at global route
+   * - R5
+     - The octant twiddle table was one entry short: k = 256 and 768 fold
+       onto index 256, used by 1,022 butterflies of every transform.
+     - medium
+     - Table holds k = 1..256, and k = 0 is a bypass.
+     - Unit test of the expansion over all 1,024 indices, ``test=tone256``
+   * - R6
+     - Products of products need up to 67 bits, so fixed 32-bit result words
+       lose a -40 dB response entirely.
+     - medium
+     - Each result word carries its own 8-bit exponent with two 28-bit
+       mantissas.
+     - ``test=workload``, ``test=lowlevel``
+   * - R7
+     - The first sweep after a core reset passes through unfilled filters,
+       and clock gates that stop the front end freeze its last crossings.
+     - medium
+     - Readiness after 16 words since reset or restart, checked at both
+       sweeps of a span. Clock gates close only after the pipeline drains.
+     - ``test=restart``, ``test=reset_core``
+   * - R8
+     - A dropped early word also drops its sweep markers, so the writer
+       overruns into point 0 or waits forever.
+     - medium
+     - A dropped word's markers still act. A first word closes any open
+       sweep. The writer stops at 2,048 points. A short sweep abandons its
+       span.
+     - ``test=markers``, ``test=shortlong``
+   * - R9
+     - Raising the double row by about 28 um in the second revision turns
+       the lower part of the record-channel mouth, where base west pins
+       stood, into macro edge.
+     - medium
+     - West pins stand only where both revisions keep a channel mouth.
+     - Kept-pin comparison between the revisions, pin access at global route
+       of the second revision
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The grid had no origin per sweep. With a 0.7-turn step and both sweeps
+       starting at wrapped phase 0.10, state 0's first point lies 0.60 turn
+       in and state 1's 0.10 turn in, so each Jones matrix mixes columns
+       0.5 turn apart.
+     - high
+     - At every first word the accumulator keeps only its wrapped fraction and
+       the next grid value reloads from ``GRID_START``.
+     - Model self-check on equal grid origins, ``test=workload``
+   * - S2
+     - Readiness was checked only at the state-0 sweep, so a stream pause
+       before state 1 passes unfilled filters into records 2 and 3, and a
+       pause before every state-0 sweep skips sweeps forever.
+     - high
+     - Readiness is a port rule before every sweep, checked at both first
+       words. A restart inside a recorded sweep or between the two sweeps
+       abandons the span.
+     - ``test=restart``
+   * - S3
+     - An abandoned span never ran its Jones pass, so read literally the
+       receiver never started again, and read loosely a new capture could
+       overwrite records the engine was still reading.
+     - high
+     - Spans are abandoned only before their transforms start. Abandoning
+       returns every memory at once, and a wrong-state second sweep also
+       abandons.
+     - ``test=shortlong``, ``test=overrun``
+   * - S4
+     - After a one-sided reset the core and the register file disagreed on
+       the run bit, so spans went on after a register reset and never
+       resumed after a core reset.
+     - high
+     - The core treats run as 0 while the register side is in reset. After
+       either reset the register side copies its whole register file to the
+       core before serving the host.
+     - ``test=reset_reg``, ``test=reset_core``
+   * - S5
+     - A third crossing in one word was lost, so every later point of the
+       record shifted by one grid step while the span was still sent.
+     - medium
+     - A grid overrun before the record is full abandons the span.
+     - ``test=overrun``
+   * - S6
+     - The register port did not say when ``reg_req`` falls, so a host that
+       keeps it high hangs or gets a second, unexpected ``reg_ack``.
+     - medium
+     - The block acts on a rising ``reg_req`` and waits for it low after a
+       reset. A request held through a reset is dropped.
+     - ``test=reset_reg``, every run's host model

@@ -1,0 +1,164 @@
+Buckram-OVA receiver: interface
+===============================
+
+The receiver ``ova_rx`` has three data interfaces: the ADC stream from the
+capture block, the result stream to the host interface, and a register port on
+its own clock. This document specifies what is seen at the ports, fully enough
+to verify the block from them. Number formats and the processing are in
+:doc:`plan`.
+
+Ports
+-----
+
+=====================  =====  =====  ==========  ===============================================
+port                   dir    bits   clock       function
+=====================  =====  =====  ==========  ===============================================
+``clk_core``           in     1                  core clock, 104 MHz
+``rst_core_n``         in     1      async       core reset, active low
+``clk_reg``            in     1                  register port clock, 25 MHz
+``rst_reg_n``          in     1      async       register port reset, active low
+``s_adc_tvalid``       in     1      clk_core    ADC word valid
+``s_adc_tdata``        in     48     clk_core    ADC word
+``s_adc_tuser``        in     2      clk_core    bit 0 first word of a sweep, bit 1 polarization state
+``s_adc_tlast``        in     1      clk_core    last word of a sweep
+``m_res_tvalid``       out    1      clk_core    result word valid
+``m_res_tready``       in     1      clk_core    result word accepted
+``m_res_tdata``        out    64     clk_core    result word
+``m_res_tuser``        out    2      clk_core    word index within the point (0 to 3)
+``m_res_tlast``        out    1      clk_core    last word of the span
+``reg_req``            in     1      clk_reg     access request
+``reg_we``             in     1      clk_reg     write (1) or read (0)
+``reg_addr``           in     10     clk_reg     word address
+``reg_wdata``          in     32     clk_reg     write data
+``reg_rdata``          out    32     clk_reg     read data, valid with ``reg_ack``
+``reg_ack``            out    1      clk_reg     access done, one cycle
+``scan_en``            in     1                  scan enable
+``test_mode``          in     1                  test mode: reset synchronizers bypassed
+``scan_in``            in     8                  scan chain inputs
+``scan_out``           out    8                  scan chain outputs
+=====================  =====  =====  ==========  ===============================================
+
+ADC stream
+----------
+
+An AXI4-Stream without TREADY. A word is presented for one cycle with
+``s_adc_tvalid`` high.
+
+- ``s_adc_tdata``: bits 13:0 auxiliary interferometer, 29:16 detector X,
+  45:32 detector Y, each 14-bit two's complement. Other bits are ignored.
+- ``s_adc_tuser[0]`` marks a sweep's first word, and ``s_adc_tuser[1]`` gives
+  its polarization state (0 or 1). ``s_adc_tuser[1]`` is read only with
+  ``s_adc_tuser[0]``.
+- ``s_adc_tlast`` marks a sweep's last word.
+
+The capture block sends at most one word every second cycle. A word in the
+cycle after an accepted word is dropped and counted in ``DROPPED``, but its
+``tlast`` ends the open sweep and its ``tuser[0]`` makes the next accepted word
+a first word, with the dropped word's state. Every first word closes any sweep
+still open.
+
+Port rules, with the outcome when they are broken:
+
+- Every sweep must be preceded by at least 16 accepted words since the core
+  reset or since the stream last stopped (64 cycles without a word). A
+  state-0 sweep that breaks this is skipped; a state-1 sweep that breaks it
+  abandons its span.
+- A sweep must supply at least 2,048 grid points and at most two per word.
+  A shorter sweep, a grid overrun, or a stop of the stream inside a recorded
+  sweep abandons the span, counted in ``ABANDONED``.
+- Sweeps arriving while the receiver is busy, stopped by the run bit, or not
+  ready are skipped and counted in ``SKIPPED``.
+
+Result stream
+-------------
+
+An AXI4-Stream with back-pressure. ``m_res_tdata``, ``m_res_tuser`` and
+``m_res_tlast`` are stable while ``m_res_tvalid`` is high and
+``m_res_tready`` low, and ``m_res_tvalid`` never falls before the word is
+accepted, except at a core reset. Each frequency point gives four words, index
+0 to 3 in ``m_res_tuser``. Word formats are in :doc:`plan` (Jones unit). A span
+sends 8,192 words, and ``m_res_tlast`` is set on its last one. A core reset
+drops ``m_res_tvalid`` and empties the FIFO.
+
+Register port
+-------------
+
+The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises
+``reg_req``, holding all four until ``reg_ack``. The block answers with
+``reg_ack`` high for exactly one ``clk_reg`` cycle; for a read, ``reg_rdata``
+is valid in that cycle and is zero otherwise.
+
+- ``reg_req`` must be low for at least one cycle after ``reg_ack`` before the
+  next access. The block acts on a rising ``reg_req``: a request held high
+  after its ``reg_ack`` is not served again.
+- After ``rst_reg_n`` ends, the block waits to see ``reg_req`` low before it
+  accepts an access. A request held high through the reset is dropped.
+- While ``rst_reg_n`` is asserted, ``reg_ack`` stays low.
+- An access takes about 12 ``clk_reg`` cycles (two handshake crossings).
+  The host must not assume a fixed latency.
+
+Addresses ``0x000``-``0x0FF`` are registers, ``0x100``-``0x1FF`` the taper
+table, ``0x200``-``0x2FF`` the twiddle table. Addresses above ``0x2FF`` and
+unused register addresses read zero and ignore writes, without an error.
+
+Registers
+~~~~~~~~~
+
+=========  ================  ======  =========  ==============================================
+address    name              access  reset      function
+=========  ================  ======  =========  ==============================================
+``0x000``  ``CTRL``          rw      0          bit 0 ``RUN``: spans may start
+``0x001``  ``STATUS``        r/w1c   see below  bit 0 ``IDLE``, bit 1 ``ACCESS_ERR`` (sticky, write 1 to clear), bit 2 ``CORE_RESET``
+``0x002``  ``GRID_STEP``     rw      0x0000_8000  grid step, 16.16 turns
+``0x003``  ``GRID_START``    rw      0x0000_8000  first grid value after a first word, 16.16 turns
+``0x004``  ``GATE_START``    rw      0          bits 10:0, first time index of the gate
+``0x005``  ``GATE_WIDTH``    rw      2048       bits 11:0, gate width in points (0 to 2048)
+``0x006``  ``TAPER_LEN``     rw      0          bits 8:0, taper length (0 to 256)
+``0x010``  ``DROPPED``       r       0          dropped ADC words
+``0x011``  ``OVERRUNS``      r       0          lost grid points
+``0x012``  ``SKIPPED``       r       0          skipped sweeps
+``0x013``  ``ABANDONED``     r       0          abandoned spans
+``0x014``  ``SPANS``         r       0          completed spans
+=========  ================  ======  =========  ==============================================
+
+- Counters are 16 bits, saturate at 0xFFFF, and are cleared only by the core
+  reset. Reads of them always succeed.
+- ``IDLE`` is 1 when ``RUN`` is 0 and no span is in progress.
+  ``CORE_RESET`` is 1 while the core is in reset; ``IDLE`` then reads 0.
+  ``STATUS`` reads always succeed.
+- Wider fields ignore the upper bits of a write. Unused bits read zero.
+
+Tables
+~~~~~~
+
+=====================  ==========  ================================================
+address                bits        contents
+=====================  ==========  ================================================
+``0x100 + i``          15:0        taper weight ``i`` (unsigned, 32768 = 1.0)
+``0x200 + i``          15:0, 31:16 twiddle ``k = i + 1``: cos, sin (signed, 2**15 scale)
+=====================  ==========  ================================================
+
+Accesses that can meet
+----------------------
+
+=============================================  ==============================================================
+case                                           outcome
+=============================================  ==============================================================
+write to ``CTRL``, any time                    always performed; clearing ``RUN`` lets the span in progress finish
+read of ``STATUS`` or a counter, any time      always performed
+write of ``STATUS`` bit 1                      clears ``ACCESS_ERR``
+configuration or table access while not idle   ``reg_ack`` given, no effect, a read returns 0, ``ACCESS_ERR`` set
+any access while the core is in reset          ``reg_ack`` given at once, no effect, read returns 0, ``ACCESS_ERR`` set (``STATUS`` reads aside)
+access in flight at a core reset               ``reg_ack`` given with no effect, ``ACCESS_ERR`` set
+access in flight at a register-side reset      no ``reg_ack``; performed at most once (see :doc:`plan`)
+configuration write and a span start           the span uses the configuration from its first cycle; writes are refused while it runs
+two words one cycle apart                      the second is dropped and counted, its markers act
+first word while a sweep is open               the open sweep ends, then the new one starts
+sweep shorter than 2,048 points                span abandoned and counted, nothing sent
+sweep longer than 2,048 points                 points past 2,048 are not recorded
+third grid crossing in one word                point lost and counted; in a recorded sweep the span is abandoned
+=============================================  ==============================================================
+
+After each reset ends the register side copies its register file (``CTRL`` and
+the configuration) to the core before it serves the host, so the first access
+after a reset is acknowledged a few tens of cycles later than usual.
