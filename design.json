@@ -1,0 +1,44 @@
+{
+  "top": "ova_rx",
+  "files": [
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1024x32.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x16.sv",
+    "rtl/adc_input.sv",
+    "rtl/phase_tracker.sv",
+    "rtl/farrow_resampler.sv",
+    "rtl/record_writer.sv",
+    "rtl/span_control.sv",
+    "rtl/fft_engine.sv",
+    "rtl/gate_unit.sv",
+    "rtl/jones_unit.sv",
+    "rtl/reg_port.sv",
+    "rtl/cfg_bridge.sv",
+    "rtl/ova_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 9.615, "target_ns": 9.615},
+    {"port": "clk_reg", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ova_rx_tb",
+    "files": ["tb/ova_rx_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ova/receiver.py",
+  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/ova_rx_func.sdc"]},
+  "goal": {"figure": "span_cycles_over_jones", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,64 @@
+// Single-port 1024x32 SRAM with registered inputs and output.
+module sram_1024x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        men,       // request in this cycle
+  input  logic        wen,
+  input  logic [9:0] addr,
+  input  logic [31:0] din,
+  input  logic [31:0] bm,        // write bit mask
+  output logic [31:0] dout       // read data, three cycles after the request
+);
+
+  // INPUT REGISTERS
+  logic        men_q;
+  logic        wen_q;
+  logic [9:0]        addr_q;
+  logic [31:0]       din_q;
+  logic [31:0]       bm_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+    end else begin
+      men_q <= men;
+      wen_q <= wen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
+    din_q  <= din;
+    bm_q   <= bm;
+  end
+
+  // MACRO
+  logic [31:0] macro_dout;
+
+  RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men_q),
+    .A_WEN       (wen_q),
+    .A_REN       (men_q & ~wen_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (din_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (bm_q),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    dout <= macro_dout;
+  end
+
+endmodule
