@@ -68,6 +68,11 @@ Port rules, with the outcome when they are broken:
   sweep abandons the span, counted in ``ABANDONED``.
 - Sweeps arriving while the receiver is busy, stopped by the run bit, or not
   ready are skipped and counted in ``SKIPPED``.
+- The stream should run on between sweeps. The phase of a word needs the 11
+  words after it, so a sweep whose last word is followed by a stop is closed,
+  and its span's transforms start, only when the stream resumes.
+- A ``tlast`` on a first word, or on a word dropped right after a first word,
+  is ignored.
 
 Result stream
 -------------

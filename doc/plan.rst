@@ -170,10 +170,19 @@ present:
        G = G + GRID_STEP
 
 A crossing that finds ``issued[w] = 2`` or ``G < P[w-1]`` is lost and counted
-as a grid overrun. Crossings are checked only while word ``w`` is the newest,
-which is at least two cycles, and a point is issued only in the first two
-cycles of a word. ``G`` is never changed except by this rule and at a first
-word.
+as a grid overrun. The phase of word ``w`` is known once word ``w+11`` has
+arrived, and word ``w`` stays the newest until the phase of word ``w+1`` is
+known. Its crossings are therefore checked once a cycle for as many cycles as
+lie between the arrivals of words ``w+11`` and ``w+12``, at least two and at
+most 64. ``G`` is never changed except by this rule and at a first word.
+Crossings outside an open sweep move ``G`` but give no event and are not
+counted.
+
+Because of the filter's reach, the last 11 words before a stop of the stream
+are processed only when the stream resumes, with the new words as their
+neighbours. A sweep that ends just before a stop is therefore closed when the
+stream resumes. The capture block keeps the stream running between sweeps, so
+this happens only when the stream is stopped on purpose.
 
 Fractional position. For a point, ``0 <= num < den < 2**15``, and
 
@@ -184,7 +193,8 @@ Fractional position. For a point, ``0 <= num < den < 2**15``, and
 The point lies ``mu / 2**16`` of a word after word ``w-1``.
 
 Readiness. The tracker is ready once 16 words have been accepted since the
-core reset or the last restart. A first word is "ready" if the tracker was
+core reset or the last restart, counting the restart word. The first word
+after a core reset is not a restart. A first word is "ready" if the tracker was
 ready when the word was accepted. The pipeline depth of the tracker and Farrow
 resampler is below 16 words, so that no ready sweep is taken through unfilled
 filters or delay lines.
@@ -232,7 +242,12 @@ event              meaning
 =================  =========================================================
 
 A ``start`` while a sweep is open closes that sweep first (span control treats
-it as ``end`` then ``start``).
+it as ``end`` then ``start``). A restart on a first word comes before its
+``start``; on any other word it comes after that word's points and ``end``.
+A first word issues no points, and a ``tlast`` on a first word, or on a word
+dropped right after it, is ignored, so a sweep always spans at least two
+words. Where a first word carries its own marker and a dropped word before it
+left one too, the word's own state is taken.
 
 Records
 -------
