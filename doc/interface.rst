@@ -115,7 +115,7 @@ address    name              access  reset      function
 ``0x000``  ``CTRL``          rw      0          bit 0 ``RUN``: spans may start
 ``0x001``  ``STATUS``        r/w1c   see below  bit 0 ``IDLE``, bit 1 ``ACCESS_ERR`` (sticky, write 1 to clear), bit 2 ``CORE_RESET``
 ``0x002``  ``GRID_STEP``     rw      0x0000_8000  grid step, 16.16 turns
-``0x003``  ``GRID_START``    rw      0x0000_8000  first grid value after a first word, 16.16 turns
+``0x003``  ``GRID_START``    rw      0x0001_0000  first grid value after a first word, 16.16 turns
 ``0x004``  ``GATE_START``    rw      0          bits 10:0, first time index of the gate
 ``0x005``  ``GATE_WIDTH``    rw      2048       bits 11:0, gate width in points (0 to 2048)
 ``0x006``  ``TAPER_LEN``     rw      0          bits 8:0, taper length (0 to 256)
@@ -126,6 +126,9 @@ address    name              access  reset      function
 ``0x014``  ``SPANS``         r       0          completed spans
 =========  ================  ======  =========  ==============================================
 
+- ``GRID_START`` must be at least one turn (0x0001_0000). The first word
+  keeps only its wrapped phase, below one turn, so a smaller start can lie
+  behind it and its crossing is then lost as a grid overrun.
 - Counters are 16 bits, saturate at 0xFFFF, and are cleared only by the core
   reset. Reads of them always succeed.
 - ``IDLE`` is 1 when ``RUN`` is 0 and no span is in progress.
