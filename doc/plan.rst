@@ -88,7 +88,16 @@ on one side they still follow the other side's true level.
 
 The core performs an access in the cycle after it sees the synchronized
 request, then raises ``ack``. Table reads take the SRAM's three-cycle read
-latency before ``ack`` rises.
+latency before ``ack`` rises. A table write is held until the core sees the
+request fall again, after the register side has taken the answer, so that a
+write refused by a core reset never reaches the table. The cost is a window
+of a few core cycles after ``reg_ack`` in which a core reset loses a table
+write that the host saw accepted. A host that resets the core reloads the
+tables, as it must after a power-up anyway.
+
+The front end takes ``GRID_STEP`` and ``GRID_START`` from the core copy only
+while no span is in progress, so a forced copy during a span leaves that
+span's grid alone.
 
 Forced transfers are the register side's own writes that copy its register
 file to the core after either reset. They are accepted whether or not the
