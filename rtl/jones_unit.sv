@@ -64,13 +64,23 @@ module jones_unit
   logic        fmt_last;
   logic [5:0]  fmt_shift;      // nD + nD' of the point being sent
   logic        kick;
+  logic        last_pop;
 
   assign kick       = start && !busy;
   assign last_cycle = window && cycle == 5'(PERIOD - 1);
   assign load       = busy && (!window || last_cycle) && (prologue || point != 11'h7FF) && space >= 5'd4;
   assign issue      = kick || (load && point != 11'h7FE);
   assign read_point = kick ? 11'd0 : point + 11'd2;
-  assign done       = pop && m_res_tlast;
+  assign last_pop   = pop && m_res_tlast;
+
+  // Registered so that m_res_tready, which arrives late, stops here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= last_pop;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +113,7 @@ module jones_unit
       end else if (window) begin
         cycle <= cycle + 5'd1;
       end
-      if (done) begin
+      if (last_pop) begin
         busy <= 1'b0;
       end
 

@@ -1,6 +1,6 @@
 // Buckram-OVA receiver block: front end, transforms, Jones pass and register bridge.
 module ova_rx #(
-  parameter int JONES_LANES = 4
+  parameter int JONES_LANES = 2
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -140,6 +140,7 @@ module jones_unit_tb #(
   longint      first_word_cycle [POINTS];
   longint      start_cycle;
   longint      done_cycle;
+  logic        last_taken;
   logic        held_valid = 1'b0;
   logic [66:0] held_beat;
 
@@ -158,6 +159,7 @@ module jones_unit_tb #(
   always @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
+      last_taken <= 1'b0;
       if (m_res_tvalid === 1'b1 || done === 1'b1) begin
         fail("result stream active in reset");
       end
@@ -176,10 +178,11 @@ module jones_unit_tb #(
         fail("result word outside the pass");
       end
 
-      // done marks exactly the acceptance of the pass's last word
-      if (done !== (m_res_tvalid && m_res_tready && in_pass && word == WORDS - 1)) begin
+      // done follows the acceptance of the pass's last word by one cycle
+      if (done !== last_taken) begin
         fail($sformatf("done is %b at word %0d", done, word));
       end
+      last_taken <= m_res_tvalid && m_res_tready && in_pass && word == WORDS - 1;
 
       if (m_res_tvalid && m_res_tready && in_pass) begin
         if (word >= WORDS) begin
