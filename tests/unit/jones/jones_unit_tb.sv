@@ -228,6 +228,7 @@ module jones_unit_tb #(
     disable fork;
     @(negedge clk);
     in_pass = 1'b0;
+    @(negedge clk);
     if (word != WORDS) begin
       fail($sformatf("pass %0d stopped at word %0d", index, word));
       return;
