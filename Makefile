@@ -1,0 +1,49 @@
+DESIGN      ?= design.json
+TOP         := $(shell python3 scripts/design_field.py $(DESIGN) top)
+$(if $(TOP),,$(error no top module in $(DESIGN)))
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC      := constraints/$(TOP)_func.sdc
+EQ_DIR        := build/eq
+
+# Parameter overrides for trials, such as JONES_LANES=2
+SYNTH_PARAMS ?=
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth equiv clean-synth FORCE
+
+# SYNTHESIS
+# The stamp is rewritten only when the content of an input changes, so the
+# netlist follows content and never file dates
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@python3 scripts/design_field.py $(DESIGN) files > $(SYNTH_DIR)/files.txt
+	@python3 scripts/stamp.py $@ $(DESIGN) $$(cat $(SYNTH_DIR)/files.txt) $(FUNC_SDC) $(SYNTH_SCRIPT) \
+	    -- "$(SYNTH_PARAMS)" "$(SYNTH_VERSION)"
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -f $@
+	$(SYNTH_RUN) $(SYNTH_DIR) $(TOP) $(FUNC_SDC) $(SYNTH_DIR)/files.txt $(SYNTH_PARAMS) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cells.rpt
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# EQUIVALENCE
+# Proves NETLIST (default the synthesized one) against the RTL
+NETLIST ?= $(SYNTH_NETLIST)
+
+equiv: $(SYNTH_NETLIST)
+	@mkdir -p $(EQ_DIR)
+	@python3 scripts/design_field.py $(DESIGN) files > $(EQ_DIR)/files.txt
+	$(EQUIV_RUN) $(NETLIST) $(EQ_DIR) $(TOP) $(EQ_DIR)/files.txt
+
+FORCE:
