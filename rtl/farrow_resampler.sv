@@ -57,8 +57,11 @@ module farrow_resampler #(
     end
   end
 
+  // Word count in flight stays within the delay line
   always_ff @(posedge clk) begin
-    if (trk_word) assert (in_flight >= 4'd1 && in_flight <= 4'(SPAN));
+    if (rst_n && trk_word) begin
+      assert (in_flight >= 4'd1 && in_flight <= 4'(SPAN));
+    end
   end
 
   logic [27:0] newest;
