@@ -68,10 +68,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=busy_access",
+      "+test=markers",
+      "+test=shortlong",
+      "+test=overrun",
+      "+test=restart",
+      "+test=lowlevel",
+      "+test=tone256"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/ova/receiver.py",

@@ -1,0 +1,195 @@
+Top-level testbench
+===================
+
+The testbench ``ova_rx_tb`` (``tb/ova_rx_tb.sv``) drives the receiver only at
+its ports and checks it against the case vectors in ``tests/cases``. It
+follows Buckram-OVA receiver: specification and Buckram-OVA receiver:
+interface, and takes nothing from the RTL. Each run is chosen by
+``+test=NAME`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` followed by
+an error. The same source runs in Verilator (``--binary --timing``) and in the
+team simulator, which ``tools/`` names.
+
+Stimulus
+--------
+
+``clk_core`` runs at ``+period_ns`` (9.615 ns by default). ``clk_reg`` runs at
+40 ns and starts 7.389 ns late, so the two clocks never keep a fixed phase.
+Both resets are held for six ``clk_reg`` cycles and released apart from each
+other and from both clock edges. Signals driven from the bench's sequential
+code change 1 ns after the clock edge, because Verilator runs non-blocking
+assignments outside always blocks as blocking ones.
+
+The ADC driver plays a session: 80 idle cycles, then the lead-in once and the
+period over and over, each word after its own gap. Outside the workload run the
+ADC and register inputs carry random values whenever their valid or request is
+low.
+
+The register host follows the port protocol. It sets the address, data and
+write flag with ``reg_req``, waits for ``reg_ack`` (1,000 ``clk_reg`` cycles at
+most), drops the request in the next cycle and keeps it low for a cycle before
+the next access. Every run first checks the reset values of ``STATUS``,
+``CTRL``, the configuration and the counters, and that unused addresses read
+zero and ignore writes without an error. It then loads ``config.hex`` and reads
+back the registers and six table entries (every entry in ``busy_access``).
+
+Span model
+----------
+
+The bench follows span sequencing (Buckram-OVA receiver: specification, Span
+sequencing) one sweep at a time. From the words it drives it finds every first
+word, sweep end and restart, and orders them as the front end does:
+
+- a dropped word's ``tlast`` ends the open sweep and its first-word marker
+  moves to the next accepted word;
+- a ``tlast`` on a first word, or on a word dropped right after one, is
+  ignored;
+- a restart comes before the start of a first word and after the end that any
+  other word carries.
+
+A sweep's state comes from its markers, and it is ready when 16 words, the
+restart word included, were accepted since the last restart. Whether it is
+complete comes from ``sweeps.hex``. Each event then changes the span state as
+the rules say, with the run bit as the host last wrote it.
+
+Two things are not visible at the ports: how long the front end holds an event,
+and when the core applies a write to ``CTRL``. Each event gets a window from
+its word to 40 cycles after the 20th accepted word that follows it, and each
+run bit change a window from the request to two cycles after the acknowledge.
+Where the outcome of a start depends on where a span end or a run bit change
+falls within its window, the model keeps both readings. The next span's result
+words decide between them, so a span that opens right after the previous one
+ends must match exactly one of the two nearest candidate pairs. The rules do
+not say whether a start that abandons a span is also skipped, so either count
+passes.
+
+Checks
+------
+
+- Every result word of every span is compared, all 67 bits, with
+  ``expect_<n>.hex`` of the pair the model says is captured. A word while no
+  span is captured, a lost word or a repeated one fails.
+- ``m_res_tvalid`` never falls before its word is accepted, the word does not
+  change while it waits, and ``m_res_tvalid`` is low during a core reset.
+- ``reg_ack`` lasts one cycle, answers a request, and stays low during the
+  register reset. ``reg_rdata`` is zero outside ``reg_ack``.
+- ``SPANS`` is read after every span. At the end of a run the stream stops and
+  the receiver goes idle, and the counters are compared with the model.
+  ``DROPPED`` must equal the words the bench drove in the cycle after an
+  accepted one. ``SKIPPED`` and ``ABANDONED`` must match one reading of the
+  span rules. ``OVERRUNS`` must equal a read taken early in the first period
+  plus the count of ``meta.hex`` for each whole period since. The stream stops
+  at the phase of that first read, at least 48 words from any sweep edge.
+- ``STATUS`` is checked at every step where its value is determined.
+
+The vectors are checked too: sizes, gaps of at least one, the lead-in against
+the period's tail, dropped words per period and each sweep's first word, state
+and readiness against ``meta.hex`` and ``sweeps.hex``, and that every captured
+pair is listed in ``pairs.hex``. A missing or short file fails the run.
+
+Runs
+----
+
+=================  ==========  =====  ===================================================  ==========
+run                case        spans  checks                                               findings
+=================  ==========  =====  ===================================================  ==========
+``workload``       workload    2      back-to-back sweeps, ``m_res_tready`` held high,     R1, R6, S1
+                                      ``RUN`` held so that the second span opens at the
+                                      first sweep it can, span and point timing
+``backpressure``   workload    1      random ``m_res_tready`` with stalls of up to 420
+                                      cycles, stream rules, no lost or repeated word
+``reset_core``     workload    1      core reset in the transforms, accesses during it     R3, R7, S4
+                                      and in the first ``clk_reg`` cycle after, counters
+                                      cleared, ``RUN`` restored and a span with ``RUN``
+                                      not written again, then a core reset that cuts a
+                                      table write, which must leave the entry unchanged
+``reset_reg``      workload    1      register reset in capture 0 during a read, with      R3, S4, S6
+                                      ``reg_req`` held high through it and after, a
+                                      second one with an access in the first cycle
+                                      after, the span completes, the defaults reach
+                                      the core, ``RUN`` reads 0 and no span follows
+``busy_access``    workload    2      configuration and table reads and writes refused     R2
+                                      while busy or with ``RUN`` set, ``ACCESS_ERR`` set
+                                      and cleared, wider fields, a configuration change
+                                      between spans
+``markers``        markers     2      markers on dropped words, ``DROPPED``                R8
+``shortlong``      shortlong   2      short state-0 sweep abandons, long sweep keeps its   R8, S3
+                                      first 2,048 points
+``overrun``        overrun     1      third crossing in one word abandons, ``OVERRUNS``    S3, S5
+``restart``        restart     1      stop inside a recorded sweep, sweep too soon after   R7, S2
+                                      a restart
+``lowlevel``       lowlevel    2      device response 40 dB down                           R6
+``tone256``        tone256     1      energy at bin 256, twiddle ``k = 256``               R5
+=================  ==========  =====  ===================================================  ==========
+
+A case run takes every candidate pair of its case (three at most). The first
+span opens by itself. For each later one the bench clears ``RUN`` while the
+previous span runs and sets it again just after the start of the sweep ahead
+of the pair still unchecked. R4 and R9 are layout findings and are checked in
+the layout flow.
+
+In ``busy_access`` the first span runs with ``GATE_WIDTH`` and ``TAPER_LEN`` at
+0, so every response is zero. Its words are checked for form: zero mantissas,
+the point index, exponent ``2 Emax`` in words 0 and 2 and ``4 Emax`` in words 1
+and 3, the same in every point, and 0xFF in words 1 to 3 of point 0. The
+case's gate is then loaded while idle, and the second span must match its
+expectation exactly.
+
+Figures
+-------
+
+The workload run prints:
+
+==================  ===============================================================
+figure              measured as
+==================  ===============================================================
+``span_cycles``     longest span, from the cycle after the state-1 sweep's last
+                    accepted word to the cycle its last result word is accepted
+``point_cycles``    cycles from word 0 of point 1 to word 0 of point 2047, over 2,046
+``span_from_ns``    start of that span, for a power window
+``span_to_ns``      end of that span
+==================  ===============================================================
+
+Results
+-------
+
+All runs one after another in Verilator on the RTL, ``+period_ns=9.615``:
+
+=================  ======  ====  ==============================================
+run                result  s     counters at the end
+=================  ======  ====  ==============================================
+``workload``       pass    2.2   SKIPPED 93, SPANS 2
+``backpressure``   pass    1.1   SKIPPED 51, SPANS 1
+``reset_core``     pass    1.3   SKIPPED 47, SPANS 1, after the first reset
+``reset_reg``      pass    1.3   SKIPPED 51, SPANS 1
+``busy_access``    pass    2.4   SKIPPED 93, SPANS 2
+``markers``        pass    2.3   DROPPED 58, SKIPPED 73, SPANS 2
+``shortlong``      pass    3.1   SKIPPED 91, ABANDONED 1, SPANS 2
+``overrun``        pass    1.5   OVERRUNS 16, SKIPPED 46, ABANDONED 1, SPANS 1
+``restart``        pass    1.4   SKIPPED 46, ABANDONED 1, SPANS 1
+``lowlevel``       pass    2.8   SKIPPED 97, SPANS 2
+``tone256``        pass    1.1   SKIPPED 47, SPANS 1
+=================  ======  ====  ==============================================
+
+The eleven runs take 20.5 s together. The workload run gives ``span_cycles``
+148,975 and ``point_cycles`` 24, so the span less the Jones pass is 99,823
+cycles. One changed expectation word, a wrong overrun count in ``meta.hex``, a
+short expectation file, a wrong ready flag and a missing ``pairs.hex`` each
+fail their run.
+
+Options
+-------
+
+``+spans=N`` changes the number of spans of a run, ``+seed=N`` the
+back-pressure pattern and the idle values, ``+cases=DIR`` the folder of the
+vectors, and ``+trace`` prints every model decision. For a quick look in the
+team simulator, ``+test=workload +spans=1`` takes under half a minute.
+
+Limits
+------
+
+- Counters that change within an event's window are compared only at the end
+  of a run, with the stream stopped.
+- An overrun within about 20 words before the quiet phase would fall between
+  the two ``OVERRUNS`` reads and fail the count.
+- No case has a state-1 sweep that is not ready, so that abandon is not seen.
+- Scan ports are held at 0, and ``test_mode`` is not exercised.
