@@ -1,0 +1,240 @@
+Buckram-OVA receiver: floorplan
+===============================
+
+The block is a 1.5:1 rectangle whose northeast corner, a third of each side,
+is left to the ADC capture block. Fourteen 1024x32 SRAMs stand in four rows
+along the west two thirds, with two logic channels between the rows. The two
+tables sit under the notch. The logic fills the record channel, the column
+west of the notch and the area under the tables, which is where the ADC stream
+enters and where the results leave. Figures are for the base outline unless a
+column says otherwise, and for the netlist of 48,163 cells.
+
+Outline
+-------
+
+We cannot carry an L-shaped die through the router. With a polygon die the
+router counts the notch as an obstruction, and every pin on the notch's edge
+becomes a violation that no wire mends (run record "Outline: the notch on a
+rectangular die"). The die is therefore the bounding rectangle, and the notch
+is blocked:
+
+- rows stop at the core margin short of the notch, as at the die edges;
+- a placement blockage covers the notch;
+- a routing obstruction covers it on every layer. On Metal1 to Metal4 it stands
+  1 um off the notch's edges, so that the ADC pins keep their spacing. On
+  Metal5 and the top metals it reaches half the core margin into the block,
+  which keeps the power straps clear of the pins and of the last rails.
+
+The ADC pins stand on the notch's east-facing edge, inside the bounding box.
+At the top level the block's abstract must be cut to the L shape before the
+capture block is placed in the notch.
+
+Utilization is the standard-cell area over the L-shaped core area less the
+macros. We size the outline so that the placed design sits at 50%, because
+placement adds about 6% of cell area (buffers behind the netlist's two tie
+cells, and for slew, load, fanout, long wires and setup) that the netlist does
+not hold.
+
+==========================================  ==================  ==================
+figure                                      base                second revision
+==========================================  ==================  ==================
+die (um)                                    2540.16 x 1693.44   2540.16 x 1632.96
+notch (um)                                  846.72 x 563.22     846.72 x 563.22
+core margin in x and y (um)                 7.68, 7.56          7.68, 7.56
+L-shaped core (mm2)                         3.761               3.608
+macros (mm2)                                2.040               2.040
+free core (mm2)                             1.720               1.568
+cells after scan replacement (mm2)          0.819               0.819
+placed cells (mm2)                          0.870               0.871
+utilization of the placed design            50.6%               55.5%
+==========================================  ==================  ==================
+
+The die height is a whole number of rows (3.78 um) plus the margins, and the
+width a whole number of sites (0.48 um). ``flow/areas.py size`` gives the
+outline for a netlist and, with ``--placed``, for the area of a placed run.
+
+Macros
+------
+
+Every SRAM has its signal pins on its south edge in R0. Orientations are R0
+or MX (mirrored about the x axis) only, so that each row faces its pins to the
+channel that its readers and writers use. Macros in a row are 2.4 um apart,
+and the two halves of the double row are 2.52 um apart.
+
+=====================================  ======  ======  =================  ======================
+instances, west to east                row     orient  pins face          x of the first (um)
+=====================================  ======  ======  =================  ======================
+``u_rec0`` ``u_rec1`` ``u_rec2``       north   R0      record channel     7.68
+``u_rec3`` ``u_buf0`` ``u_buf1``       upper   MX      record channel     7.68
+``u_resp5`` ``u_buf2`` ``u_buf3``      lower   R0      south channel      7.68
+``u_resp0`` to ``u_resp4``             south   MX      south channel      7.68
+``u_twiddle`` ``u_taper``              tables  R0      the engine below   1685.76
+=====================================  ======  ======  =================  ======================
+
+The north row is flush with the core's top edge and the south row with its
+bottom. The double row is centred between them, so that both channels are
+164.98 um high in the base. The tables hang from the notch at the core margin,
+starting where the rows stop, which puts the twiddle table nearest the
+buffers. The buffer banks stand at the east end of the double row, nearest
+the engine, and the southeast corner stays free of macros.
+
+Second revision
+---------------
+
+The second revision gives up a full-width strip of 60.48 um (16 rows, 4.0% of
+the block area) at the south edge, with the same netlist. Its die starts at
+y = 60.48 in the base's coordinates, so every kept object reads the same in
+both DEFs. The strip is an even number of rows, so that rows and rails keep
+their orientation. The south row moves north by the strip and the double row
+by half of it, which leaves both channels 134.74 um high. The north row, the
+tables, the notch and the ADC and west pins do not move, and the result pins
+keep their order and x positions. ``make compare-pins`` compares the two DEFs
+and fails on any difference.
+
+Regions
+-------
+
+Registers belong to a region by the unit in their names. Logic follows the
+registers that it feeds, or, where it feeds only ports, the registers that
+feed it, and belongs to no region where these lie in more than one. The
+placer closes every region to all other cells, so the regions leave room for
+the wrappers, the ownership multiplexers and the buffers of later steps.
+
+- ``front_end`` (``u_adc_input``, ``u_phase_tracker``,
+  ``u_farrow_resampler``, ``u_record_writer``) takes the column between the
+  north row and the notch, beside the ADC pins, down to the tables' halo, and
+  the record channel.
+- ``engine`` (``u_fft_engine`` with the gate unit, ``u_span_control``, the
+  table wrappers, ``u_cfg_bridge`` and ``u_reg_port``) spans the column below
+  the front end and the area under the tables, 220 um deep. Its west edge
+  meets the east end of the double row, where the buffer banks stand. The
+  bridge and the register port join it because the register read path is
+  bounded to one core period.
+- ``jones`` (``u_jones_unit`` without its FIFO) stands 280 um high on the
+  south row's halo under the notch.
+- ``out_fifo`` (``u_jones_unit.u_fifo``) takes the southeast corner beside
+  the result pins.
+
+The column below the engine and the band of 140 um between the Jones and
+engine regions (79 um in the second revision) stay free, as do the south
+channel and the strip east of the taper table. Cell areas are those after
+scan replacement, before the placement's own cells, from
+``flow/areas.py regions``:
+
+===============  ===========  ===============  ==============  ===============  ==============
+region           cells (mm2)  base area (mm2)  base util. (%)  revb area (mm2)  revb util. (%)
+===============  ===========  ===============  ==============  ===============  ==============
+out_fifo         0.094        0.146            64              0.146            64
+front_end        0.338        0.468            72              0.430            79
+engine           0.168        0.277            60              0.277            60
+jones            0.118        0.237            50              0.237            50
+outside regions  0.102        0.592            17              0.477            21
+whole core       0.819        1.720            47.6            1.568            52.3
+===============  ===========  ===============  ==============  ===============  ==============
+
+We first gave the engine the area under the tables alone and the front end the
+whole column. The paths from the engine to the buffer and response wrappers
+then crossed the column on wires of over a millimetre and missed by 0.79 ns
+in the second revision, so the engine now reaches the double row (run record
+"Placement: regions, repair and timing").
+
+Before each legalization, a cell that the netlist does not tie to a region
+joins the region that it stands in, or the nearest within 150 um if it stands
+in a keep-out, and leaves any other. The repairs put their buffers into the
+driver's group wherever the loads are, and legalization would otherwise carry
+such buffers back across the block.
+
+Pins
+----
+
+Pins are 0.2 um wide and 0.8 um deep, centred on a track of their layer.
+West pins stand only where both revisions keep a channel mouth: above the
+double row's top as raised in the second revision, and in the overlap of the
+two revisions' south channels. None stand in the strip that the second
+revision removes.
+
+==========  ======  ======  ===========================================================  ======================  =========
+group       edge    layer   ports, in order                                              centres (um)            pitch
+==========  ======  ======  ===========================================================  ======================  =========
+ADC stream  notch   Metal3  ``clk_core`` ``rst_core_n`` ``s_adc_*``                      y 1323.00 to 1501.08    3.36
+register    west    Metal3  ``clk_reg`` ``rst_reg_n`` ``reg_*``                          y 1233.12 to 1331.40    1.26
+test        west    Metal3  ``scan_en`` ``test_mode`` ``scan_in`` ``scan_out``           y 428.40 to 485.52      3.36
+results     south   Metal2  ``m_res_*``                                                  x 2188.32 to 2449.44    3.84
+==========  ======  ======  ===========================================================  ======================  =========
+
+The supply pins are the TopMetal1 straps.
+
+Keep-outs
+---------
+
+Each macro carries a 10 um halo: a placement blockage over the macro and its
+halo, and no rows within it. Signals route on Metal2 to Metal5; Metal1 holds
+the cell pins and rails.
+
+Power grid
+----------
+
+Metal5 runs along the rows in this kit, so its straps lie on the rails (VSS on
+even row edges, VDD on odd ones) and join them by stacked vias.
+
+- Metal1 rails, 0.44 um, on every row edge.
+- Metal5 straps, 1.6 um, a VSS and VDD pair every ten rows (37.8 um).
+- A macro grid over each SRAM: Metal5 straps every 18.9 um across the
+  Metal4 supply pins (``VDD!``, ``VDDARRAY!`` on VDD, ``VSS!``).
+- TopMetal1 straps, 4 um, a pair every 75.6 um from 28 um. They are the
+  block's supply pins and drop stacked vias to every rail and strap that they
+  cross.
+- Nothing on TopMetal2, which is the top level's.
+
+Scan
+----
+
+Every ``sg13g2_dfrbp*`` becomes its ``sg13g2_sdfrbp*`` twin after the power
+grid, with ``SCE`` on ``scan_en``. After global placement, each clock's
+flip-flops are cut into stripes of equal count from west to east, one stripe a
+chain, and each stripe is walked in a snake of 20 um bands. Chains 0 to 6
+hold ``clk_core`` (the clock is traced through buffers and clock gates), chain
+7 holds ``clk_reg``. A first synchronizer stage, by name or by a D input from
+the other clock, is swapped inward from either end of its chain. The tie cell
+that the RTL puts on each ``scan_out`` goes once the chain takes the port.
+
+Flow
+----
+
+Each stage is a script in ``flow/``, run by the place-and-route tool, and
+writes a database and a DEF to ``build/pnr_base/`` or ``build/pnr_revb/``.
+A stage reruns when its script, the settings or the stage before changes.
+The settings are ``flow/settings.tcl`` for both revisions, with the outline in
+``flow/base.tcl`` and ``flow/revb.tcl``; ``flow/geometry.tcl`` works out every
+coordinate from them.
+
+======================  ==========================================================
+checkpoint              stage
+======================  ==========================================================
+``1_floorplan``         outline, rows, tracks, macros, keep-outs, pins, regions
+``2_pdn``               power grid
+``3_scan_replace``      scan twins
+``4_global_place``      timing-driven global placement, design-rule repair
+``5_scan_stitch``       eight chains by location
+``6_detail_place``      repair, legalization, timing
+======================  ==========================================================
+
+``make floorplan-base`` and ``make place-base`` run to the first and the last;
+every checkpoint is a target of its own (``build/pnr_base/2_pdn.odb``).
+
+Tracks on Metal1 to Metal5 share a 0.48 um (x) by 0.42 um (y) grid that fits
+the sites. Global placement is timing-driven with the functional SDC and may
+not change the netlist. Design rules are repaired after it, with wires capped
+at 400 um. After stitching come design rules, setup, design rules again
+(timing repair leaves weak cells on some long wires) and setup again. All of
+this runs at the slow corner with ideal clocks and the SDC's 5% derate and
+clock uncertainty. Each timing stage writes
+``reports/<stage>_timing.rpt``, the worst path into each unit in
+``<stage>_units.rpt`` and ``<stage>_unit_paths.rpt``.
+
+``make check-floorplan-base`` checks the placed DEF against these settings:
+the utilization (49% to 51%, base only), keep-outs, pins on their edges,
+macro places, orientations and facing, the eight chains with their balance
+and ends, and the layer settings. Its test builds a miniature layout that
+passes and fails it with one macro turned. ``make picture-base`` draws the
+placed design into ``runs/``.

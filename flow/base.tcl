@@ -1,0 +1,12 @@
+# BASE OUTLINE
+set revision       base
+set die_width      2540.16
+set die_height     1693.44
+set notch_width    846.72
+set notch_height   563.22
+set core_margin_x  7.68
+set core_margin_y  7.56
+
+# South strip that the second revision gives up, and this revision's share of it
+set revb_strip     60.48       ;# 16 rows, so that rows and rails keep their parity
+set strip_height   0.0

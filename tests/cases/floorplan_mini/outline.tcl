@@ -1,0 +1,10 @@
+# MINIATURE OUTLINE
+set revision       mini
+set die_width      862.08
+set die_height     574.56
+set notch_width    287.52
+set notch_height   192.78
+set core_margin_x  7.68
+set core_margin_y  7.56
+set revb_strip     7.56
+set strip_height   0.0
