@@ -24,13 +24,31 @@ period over and over, each word after its own gap. Outside the workload run the
 ADC and register inputs carry random values whenever their valid or request is
 low.
 
+In ``lowlevel`` and ``tone256`` every gap of 2 to 8 cycles is drawn again at
+random from 2 to 12 cycles. Gaps of 1 and stops keep their length, so the same
+words are accepted and dropped. The expectations still hold, because the
+crossings of a word are checked for at least two cycles whatever the gap, and
+no word of these cases has more than two. The front end then sees the word
+spacing change from word to word, which the capture block is allowed to do.
+
+In ``restart`` the first state-1 sweep of the first whole period is sent with
+``s_adc_tuser[1]`` low. That second sweep of state 0 must abandon the span
+opened by the sweep before it, and the bench's span model takes the state that
+was sent.
+
 The register host follows the port protocol. It sets the address, data and
 write flag with ``reg_req``, waits for ``reg_ack`` (1,000 ``clk_reg`` cycles at
 most), drops the request in the next cycle and keeps it low for a cycle before
-the next access. Every run first checks the reset values of ``STATUS``,
-``CTRL``, the configuration and the counters, and that unused addresses read
-zero and ignore writes without an error. It then loads ``config.hex`` and reads
-back the registers and six table entries (every entry in ``busy_access``).
+the next access. Outside the workload run a read carries random write data,
+which the receiver must ignore. Every run first checks the reset values of
+``STATUS``, ``CTRL``, the configuration and the counters, and that unused
+addresses read zero and ignore writes without an error. It then loads
+``config.hex`` and reads back the registers and six table entries (every entry
+in ``busy_access``).
+
+The gate pass never reads a taper entry at or above ``TAPER_LEN``. Those
+entries are therefore loaded with ``(0x2F1B i + 0x0C35) mod 2**16`` for entry
+``i`` instead of the case's 32768, so that a read of one changes the results.
 
 Span model
 ----------
@@ -101,7 +119,11 @@ run                case        spans  checks                                    
                                       and in the first ``clk_reg`` cycle after, counters
                                       cleared, ``RUN`` restored and a span with ``RUN``
                                       not written again, then a core reset that cuts a
-                                      table write, which must leave the entry unchanged
+                                      table write, which must leave the entry unchanged,
+                                      then a core reset in ``test_mode`` (``scan_en``
+                                      low) in which a ``STATUS`` read must complete at
+                                      once with ``CORE_RESET`` set, after a ``CTRL`` read
+                                      with ones as write data, so ``RUN`` must stay 0
 ``reset_reg``      workload    1      register reset in capture 0 during a read, with      R3, S4, S6
                                       ``reg_req`` held high through it and after, a
                                       second one with an access in the first cycle
@@ -116,9 +138,10 @@ run                case        spans  checks                                    
                                       first 2,048 points
 ``overrun``        overrun     1      third crossing in one word abandons, ``OVERRUNS``    S3, S5
 ``restart``        restart     1      stop inside a recorded sweep, sweep too soon after   R7, S2
-                                      a restart
-``lowlevel``       lowlevel    2      device response 40 dB down                           R6
-``tone256``        tone256     1      energy at bin 256, twiddle ``k = 256``               R5
+                                      a restart, a second sweep of state 0
+``lowlevel``       lowlevel    2      device response 40 dB down, gaps of 2 to 12 cycles   R6
+``tone256``        tone256     1      energy at bin 256, twiddle ``k = 256``, gaps of 2    R5
+                                      to 12 cycles
 =================  ==========  =====  ===================================================  ==========
 
 A case run takes every candidate pair of its case (three at most). The first
@@ -157,32 +180,42 @@ All runs one after another in Verilator on the RTL, ``+period_ns=9.615``:
 =================  ======  ====  ==============================================
 run                result  s     counters at the end
 =================  ======  ====  ==============================================
-``workload``       pass    2.2   SKIPPED 93, SPANS 2
-``backpressure``   pass    1.1   SKIPPED 51, SPANS 1
-``reset_core``     pass    1.3   SKIPPED 47, SPANS 1, after the first reset
+``workload``       pass    1.9   SKIPPED 93, SPANS 2
+``backpressure``   pass    1.0   SKIPPED 51, SPANS 1
+``reset_core``     pass    1.5   SKIPPED 47, SPANS 1, after the first reset
 ``reset_reg``      pass    1.3   SKIPPED 51, SPANS 1
-``busy_access``    pass    2.4   SKIPPED 93, SPANS 2
-``markers``        pass    2.3   DROPPED 58, SKIPPED 73, SPANS 2
-``shortlong``      pass    3.1   SKIPPED 91, ABANDONED 1, SPANS 2
-``overrun``        pass    1.5   OVERRUNS 16, SKIPPED 46, ABANDONED 1, SPANS 1
-``restart``        pass    1.4   SKIPPED 46, ABANDONED 1, SPANS 1
-``lowlevel``       pass    2.8   SKIPPED 97, SPANS 2
-``tone256``        pass    1.1   SKIPPED 47, SPANS 1
+``busy_access``    pass    2.2   SKIPPED 93, SPANS 2
+``markers``        pass    2.1   DROPPED 58, SKIPPED 73, SPANS 2
+``shortlong``      pass    1.6   SKIPPED 91, ABANDONED 1, SPANS 2
+``overrun``        pass    1.1   OVERRUNS 16, SKIPPED 46, ABANDONED 1, SPANS 1
+``restart``        pass    1.3   SKIPPED 47, ABANDONED 3, SPANS 1
+``lowlevel``       pass    2.9   SKIPPED 33, SPANS 2
+``tone256``        pass    1.0   SKIPPED 15, SPANS 1
 =================  ======  ====  ==============================================
 
-The eleven runs take 20.5 s together. The workload run gives ``span_cycles``
-148,975 and ``point_cycles`` 24, so the span less the Jones pass is 99,823
-cycles. One changed expectation word, a wrong overrun count in ``meta.hex``, a
-short expectation file, a wrong ready flag and a missing ``pairs.hex`` each
-fail their run.
+The eleven runs take 17.9 s together, and sign-off's bench check counts 21.6 s
+of simulation. The workload run gives ``span_cycles`` 148,975 and
+``point_cycles`` 24, so the span less the Jones pass is 99,823 cycles. One
+changed expectation word, a wrong overrun count in ``meta.hex``, a short
+expectation file, a wrong ready flag and a missing ``pairs.hex`` each fail
+their run. The team simulator gives the same counters for ``reset_core``,
+``restart``, ``lowlevel`` and ``tone256``.
+
+Sign-off's mutation check catches 29 of the 30 mutants drawn over all modules
+and 20 of 20 in control logic. The survivor forces the state held from a
+dropped word's first-word marker to 0 once the next word is accepted. That
+word has already taken the state by then, and the held state is used again
+only after another dropped marker has set it, so no port can show the change.
 
 Options
 -------
 
 ``+spans=N`` changes the number of spans of a run, ``+seed=N`` the
-back-pressure pattern and the idle values, ``+cases=DIR`` the folder of the
-vectors, and ``+trace`` prints every model decision. For a quick look in the
-team simulator, ``+test=workload +spans=1`` takes under half a minute.
+back-pressure pattern, the idle values, the read data and the drawn gaps,
+``+jitter=N`` the largest drawn gap (0 keeps the case's gaps), ``+cases=DIR``
+the folder of the vectors, and ``+trace`` prints every model decision. For a
+quick look in the team simulator, ``+test=workload +spans=1`` takes under half
+a minute.
 
 Limits
 ------
@@ -192,4 +225,5 @@ Limits
 - An overrun within about 20 words before the quiet phase would fall between
   the two ``OVERRUNS`` reads and fail the count.
 - No case has a state-1 sweep that is not ready, so that abandon is not seen.
-- Scan ports are held at 0, and ``test_mode`` is not exercised.
+- Scan ports are held at 0, and ``test_mode`` is raised only around one core
+  reset, with ``scan_en`` low.
