@@ -26,6 +26,7 @@ proc load_stage {name} {
   global build_dir
   read_libraries
   read_db $build_dir/$name.odb
+  check_macros
 }
 
 proc save_stage {name} {
@@ -34,11 +35,198 @@ proc save_stage {name} {
   write_def $build_dir/$name.def
 }
 
-proc load_constraints {} {
+# The timer only warns about a constraint that names nothing, and such a
+# line would leave its paths untimed, so every warning of the SDC fails here.
+proc load_constraints {{unstitched 0}} {
   global sdc_file
-  read_sdc $sdc_file
+  with_output_to_variable messages { read_sdc $sdc_file }
+  puts -nonewline $messages
+  set warnings [lsearch -all -inline -regexp [split $messages \n] {(?i)warning|error}]
+  if {[llength $warnings]} {
+    flow_fail "warnings from the timer while reading $sdc_file: [llength $warnings]" $warnings
+  }
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set_dont_use $::dont_use_cells
+  check_constraints $unstitched
+}
+
+# FLOW CHECKS
+proc flow_fail {what problems} {
+  puts "FLOW CHECK FAILED: $what"
+  foreach line [lrange $problems 0 19] {
+    puts "  $line"
+  }
+  if {[llength $problems] > 20} {
+    puts "  ... [expr {[llength $problems] - 20}] more"
+  }
+  exit 1
+}
+
+proc box_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}]
+}
+
+proc box_inside {inner outer} {
+  lassign $inner ix0 iy0 ix1 iy1
+  lassign $outer ox0 oy0 ox1 oy1
+  return [expr {$ix0 >= $ox0 && $iy0 >= $oy0 && $ix1 <= $ox1 && $iy1 <= $oy1}]
+}
+
+proc box_um {box} {
+  return [lmap v $box {format %.3f $v}]
+}
+
+# Every macro as the plan has it, on the manufacturing grid, inside the
+# L-shaped core and clear of the other macros.
+proc check_macros {} {
+  set dbu [[block] getDbUnitsPerMicron]
+  set grid [um $::manufacturing_grid]
+  set problems {}
+  set planned {}
+  foreach macro $::macro_plan {
+    lassign $macro wrapper master orient facing x y
+    if {[catch {find_macro $wrapper} inst]} {
+      lappend problems $inst
+      continue
+    }
+    lappend planned $inst
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend problems "$name is a [[$inst getMaster] getName], planned $master"
+    }
+    if {[$inst getOrient] ne $orient} {
+      lappend problems "$name is turned [$inst getOrient], planned $orient"
+    }
+    lassign [$inst getLocation] at_x at_y
+    if {$at_x != [um $x] || $at_y != [um $y]} {
+      lappend problems "$name stands at ([expr {double($at_x) / $dbu}], [expr {double($at_y) / $dbu}]), planned ($x, $y)"
+    }
+  }
+
+  set boxes {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set name [$inst getName]
+    if {$inst ni $planned} {
+      lappend problems "$name is not in the macro plan"
+    }
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lappend problems "$name is not placed"
+      continue
+    }
+    set bbox [$inst getBBox]
+    set corners [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    foreach v $corners {
+      if {$v % $grid != 0} {
+        lappend problems "$name has a corner off the $::manufacturing_grid um grid: [box_um [lmap c $corners {expr {double($c) / $dbu}}]]"
+        break
+      }
+    }
+    set box [lmap v $corners {expr {double($v) / $dbu}}]
+    if {![box_inside $box $::die_box]} {
+      lappend problems "$name reaches outside the die: [box_um $box]"
+    } elseif {![box_inside $box $::core_box]} {
+      lappend problems "$name reaches outside the core: [box_um $box]"
+    }
+    if {[box_overlap $box $::notch_box]} {
+      lappend problems "$name overlaps the notch: [box_um $box]"
+    } elseif {[box_overlap $box $::core_cut_box]} {
+      lappend problems "$name reaches into the notch's core margin: [box_um $box]"
+    }
+    foreach {other other_box} $boxes {
+      if {[box_overlap $box $other_box]} {
+        lappend problems "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+  if {[llength $problems]} {
+    flow_fail "faults in the macro placement: [llength $problems]" $problems
+  }
+  puts "macros: [expr {[llength $boxes] / 2}] as planned"
+}
+
+# Every supply pin on its own net after global_connect, and each net's grid
+# in one piece. Before legalization the cells stand off their rails, so
+# check_power_grid then judges the grid alone.
+proc check_supplies {{cells_legal 0}} {
+  set want(POWER) $::power_net
+  set want(GROUND) $::ground_net
+  set problems {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} { continue }
+      set net [$iterm getNet]
+      set on [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {$on ne $want($type)} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on $on, not $want($type)"
+      }
+    }
+  }
+  if {[llength $problems]} {
+    flow_fail "supply pins off $::power_net and $::ground_net: [llength $problems]" $problems
+  }
+  set options [expr {$cells_legal ? {} : {-floorplanning}}]
+  foreach net [list $::power_net $::ground_net] {
+    if {[catch {check_power_grid -net $net {*}$options} message]} {
+      flow_fail "the $net grid is not in one piece" [list "check_power_grid: $message, see the lines above"]
+    }
+  }
+  puts "supplies: every supply pin on $::power_net or $::ground_net, both grids whole"
+}
+
+# check_setup with the functional SDC must find nothing. Before stitching,
+# the scan inputs of the flip-flops are left open and so untimed; only these
+# are let pass, and only while they have no net.
+proc check_constraints {{unstitched 0}} {
+  with_output_to_variable report { check_setup -verbose }
+  set problems {}
+  set excused 0
+  set headings {}
+  set open [expr {$unstitched ? [open_scan_inputs] : {}}]
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} { continue }
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count heading]} {
+      lappend headings $heading
+      set expected($heading) $count
+      set listed($heading) 0
+      continue
+    }
+    if {![llength $headings] || ![regexp {^\s+(\S.*)$} $line -> pin]} {
+      lappend problems "unread line of check_setup: $line"
+      continue
+    }
+    incr listed($heading)
+    if {$unstitched && [string match "unconstrained endpoint*" $heading]
+        && [dict exists $open [string map {\\ ""} $pin]]} {
+      incr excused
+      continue
+    }
+    lappend problems "$heading: $pin"
+  }
+  foreach heading $headings {
+    if {$listed($heading) != $expected($heading)} {
+      lappend problems "check_setup counts $expected($heading) $heading but names $listed($heading)"
+    }
+  }
+  if {[llength $problems]} {
+    flow_fail "timing faults left by the constraints: [llength $problems]" $problems
+  }
+  puts "constraints: check_setup finds nothing[expr {$excused ? ", $excused open scan inputs aside" : ""}]"
+}
+
+proc open_scan_inputs {} {
+  set open {}
+  set twins [dict values $::scan_twins]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $twins && [[$inst findITerm SCD] getNet] eq "NULL"} {
+      dict set open "[string map {\\ ""} [$inst getName]]/SCD" 1
+    }
+  }
+  return $open
 }
 
 # QUERIES

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_verilog $::env(PNR_NETLIST)
 link_design $design_top
+load_constraints
 
 set block [block]
 set tech [ord::get_db_tech]
@@ -100,4 +101,5 @@ dict for {region count} $members {
   puts "region $region: $count cells"
 }
 
+check_macros
 save_stage 1_floorplan

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_scan_replace
-load_constraints
+load_constraints 1
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
@@ -20,5 +20,8 @@ settle_into_regions
 # TIMING
 estimate_parasitics -placement
 report_worst_paths 4_global_place
+
+global_connect
+check_supplies
 
 save_stage 4_global_place

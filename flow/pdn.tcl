@@ -29,12 +29,18 @@ add_pdn_connect -grid core -layers [list Metal5 $supply_pin_layer]
 # MACRO GRID
 # The SRAMs' supply pins run upright on Metal4, out of reach of the core
 # grid, so Metal5 straps cross each macro.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -halo $macro_halo -grid_over_boundary
+# The rail on the edge of the rows beside a macro reaches half its width into
+# the macro's halo, and the core grid puts no via on a rail that touches this
+# grid's halo. So this halo is half a rail narrower; at the full halo the
+# second revision's VSS rail under the lower row was left floating.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -halo [expr {$macro_halo - $rail_width / 2}] \
+  -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $strap5_width -pitch [expr {$strap5_pitch / 2}] \
   -offset $strap5_offset -spacing $strap5_spacing
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers [list Metal5 $supply_pin_layer]
 
 pdngen
+check_supplies
 
 save_stage 2_pdn

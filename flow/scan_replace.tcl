@@ -51,5 +51,6 @@ puts "scan replacement: $swapped flip-flops swapped, $left left"
 if {$left > 0} {
   error "$left flip-flops have no scan twin"
 }
+check_supplies
 
 save_stage 3_scan_replace

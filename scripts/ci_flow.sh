@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+prefix=${PNR_PREFIX:-build/pnr_}
+threads=${PNR_THREADS:-4}
+make=${MAKE:-make}
+logs=build/ci_flow
+mkdir -p "$logs"
+make_words=(--no-print-directory "PNR_PREFIX=$prefix" "PNR_THREADS=$threads")
+timings=()
+started=$SECONDS
+
+# Each part writes its own log; the first that fails stops the run
+part() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci-flow: $name"
+    if ! "$@" > "$logs/$name.log" 2>&1; then
+        tail -n 40 "$logs/$name.log"
+        echo "ci-flow: FAILED in $name after $((SECONDS - start)) s (log $logs/$name.log)"
+        exit 1
+    fi
+    timings+=("$name $((SECONDS - start))")
+}
+
+# An early sign-off passes only with exit 0 and SIGNOFF PARTIAL as its verdict
+signoff_early() {
+    local config=$1 def=$2 out=$3 status=0 verdict
+    local console
+    console=$logs/$(basename "$out").out
+    signoff run "$config" --early "$def" --out "$out" -j "$threads" > "$console" 2>&1 || status=$?
+    cat "$console"
+    verdict=$(grep '^SIGNOFF ' "$console" | tail -n 1) || true
+    if [ "$status" -ne 0 ] || [[ $verdict != "SIGNOFF PARTIAL"* ]]; then
+        echo "ci-flow: $config gave '${verdict:-no verdict}' with exit $status, not SIGNOFF PARTIAL"
+        return 1
+    fi
+}
+
+part synth "$make" "${make_words[@]}" synth
+part place_base "$make" "${make_words[@]}" place-base
+part place_revb "$make" "${make_words[@]}" place-revb
+part equiv_base "$make" "${make_words[@]}" equiv NETLIST="${prefix}base/6_detail_place.v" EQ_DIR=build/eq_place_base
+part signoff_early_base signoff_early signoff/ova_rx.toml "${prefix}base/6_detail_place.def" build/signoff_early_base
+part signoff_early_revb signoff_early signoff/ova_rx_revb.toml "${prefix}revb/6_detail_place.def" build/signoff_early_revb
+part check_floorplan "$make" "${make_words[@]}" check-floorplan
+part compare_pins "$make" "${make_words[@]}" compare-pins
+part flow_checks "$make" "${make_words[@]}" test-flow-checks
+
+# SUMMARY
+echo
+printf "%-22s %8s\n" part "wall (s)"
+for timing in "${timings[@]}"; do
+    printf "%-22s %8s\n" $timing
+done
+printf "%-22s %8s\n" total $((SECONDS - started))
+echo
+for revision in base revb; do
+    for stage in 4_global_place 6_detail_place; do
+        printf "%-5s %-15s %s\n" "$revision" "$stage" "$(head -n 1 "${prefix}$revision/reports/${stage}_timing.rpt")"
+    done
+done
+echo "ci-flow: PASSED"
