@@ -15,7 +15,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth equiv clean-synth FORCE
+.PHONY: synth equiv clean-synth ci FORCE
 
 # SYNTHESIS
 # The stamp is rewritten only when the content of an input changes, so the
@@ -45,5 +45,16 @@ equiv: $(SYNTH_NETLIST)
 	@mkdir -p $(EQ_DIR)
 	@python3 scripts/design_field.py $(DESIGN) files > $(EQ_DIR)/files.txt
 	$(EQUIV_RUN) $(NETLIST) $(EQ_DIR) $(TOP) $(EQ_DIR)/files.txt
+
+# CI
+# The sign-off command's own checks of the sources, the model's self-checks,
+# the Python unit tests, then the flow through placement with its checks
+SIGNOFF_CI_OUT := build/signoff_ci
+
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+	python3 tests/model/run_all.py
+	python3 -m unittest discover -s tests/unit
+	bash scripts/ci_flow.sh
 
 FORCE:
