@@ -511,7 +511,9 @@ module ova_rx #(
     end
   end
 
-  sram_1024x32 u_buf0 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_buf0 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (buf_men[0]),
@@ -522,7 +524,9 @@ module ova_rx #(
     .dout  (buf_dout[0])
   );
 
-  sram_1024x32 u_buf1 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_buf1 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (buf_men[1]),
@@ -533,7 +537,9 @@ module ova_rx #(
     .dout  (buf_dout[1])
   );
 
-  sram_1024x32 u_buf2 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_buf2 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (buf_men[2]),
@@ -544,7 +550,9 @@ module ova_rx #(
     .dout  (buf_dout[2])
   );
 
-  sram_1024x32 u_buf3 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_buf3 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (buf_men[3]),
@@ -572,7 +580,9 @@ module ova_rx #(
     end
   end
 
-  sram_1024x32 u_resp0 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_resp0 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (resp_men[0]),
@@ -583,7 +593,9 @@ module ova_rx #(
     .dout  (resp_dout[0])
   );
 
-  sram_1024x32 u_resp1 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_resp1 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (resp_men[1]),
@@ -594,7 +606,9 @@ module ova_rx #(
     .dout  (resp_dout[1])
   );
 
-  sram_1024x32 u_resp2 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_resp2 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (resp_men[2]),
@@ -605,7 +619,9 @@ module ova_rx #(
     .dout  (resp_dout[2])
   );
 
-  sram_1024x32 u_resp3 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_resp3 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (resp_men[3]),
@@ -616,7 +632,9 @@ module ova_rx #(
     .dout  (resp_dout[3])
   );
 
-  sram_1024x32 u_resp4 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_resp4 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (resp_men[4]),
@@ -627,7 +645,9 @@ module ova_rx #(
     .dout  (resp_dout[4])
   );
 
-  sram_1024x32 u_resp5 (
+  sram_1024x32 #(
+    .BIT_MASK (1'b0)
+  ) u_resp5 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (resp_men[5]),
@@ -641,7 +661,9 @@ module ova_rx #(
   // TABLES
   // The bridge holds both tables while the receiver is idle, the engine and
   // its gate unit otherwise.
-  sram_256x32 u_twiddle (
+  sram_256x32 #(
+    .BIT_MASK (1'b0)
+  ) u_twiddle (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (idle ? bridge_tw_men : engine_tw_men),
@@ -652,7 +674,9 @@ module ova_rx #(
     .dout  (twiddle_dout)
   );
 
-  sram_256x16 u_taper (
+  sram_256x16 #(
+    .BIT_MASK (1'b0)
+  ) u_taper (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .men   (idle ? bridge_tp_men : engine_tp_men),

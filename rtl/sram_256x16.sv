@@ -1,5 +1,7 @@
 // Single-port 256x16 SRAM with registered inputs and output.
-module sram_256x16 (
+module sram_256x16 #(
+  parameter bit BIT_MASK = 1'b1          // 0: every write is a whole word
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        men,       // request in this cycle
@@ -13,9 +15,8 @@ module sram_256x16 (
   // INPUT REGISTERS
   logic        men_q;
   logic        wen_q;
-  logic [7:0]        addr_q;
-  logic [15:0]       din_q;
-  logic [15:0]       bm_q;
+  logic [7:0] addr_q;
+  logic [15:0] din_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -30,7 +31,17 @@ module sram_256x16 (
   always_ff @(posedge clk) begin
     addr_q <= addr;
     din_q  <= din;
-    bm_q   <= bm;
+  end
+
+  // Only the records write half words, so only they keep a mask register
+  logic [15:0] bm_q;
+
+  if (BIT_MASK) begin : g_mask
+    always_ff @(posedge clk) begin
+      bm_q <= bm;
+    end
+  end else begin : g_whole
+    assign bm_q = '1;
   end
 
   // MACRO
