@@ -36,6 +36,20 @@ In ``restart`` the first state-1 sweep of the first whole period is sent with
 opened by the sweep before it, and the bench's span model takes the state that
 was sent.
 
+One period later the same state-1 sweep is not ready. The bench holds the word
+12 words ahead of its first word back by 100 cycles, so that this word is a
+restart late in the state-0 sweep (sweep 2 of the case, 2,103 points). The
+words from the stop on, and the 11 before it whose phase waits for the restart,
+give at most 46 points, so the record already holds 2,048 points when the
+restart arrives and the span stays open. The state-1 sweep then starts 12 words
+after the restart, and its first word must abandon the span. The bench refuses
+a sweep table without this margin and a held word that carries a marker. It
+takes the readiness of that one sweep from the words it drove, not from
+``sweeps.hex``. ``ABANDONED`` is read 100 words before the stop and again 40
+words after the state-1 sweep's first word, and must have grown by exactly one.
+The span that follows must be the pair of the next period, checked word for
+word.
+
 The register host follows the port protocol. It sets the address, data and
 write flag with ``reg_req``, waits for ``reg_ack`` (1,000 ``clk_reg`` cycles at
 most), drops the request in the next cycle and keeps it low for a cycle before
@@ -138,7 +152,10 @@ run                case        spans  checks                                    
                                       first 2,048 points
 ``overrun``        overrun     1      third crossing in one word abandons, ``OVERRUNS``    S3, S5
 ``restart``        restart     1      stop inside a recorded sweep, sweep too soon after   R7, S2
-                                      a restart, a second sweep of state 0
+                                      a restart, a second sweep of state 0, a stop late
+                                      in a full state-0 record that leaves the state-1
+                                      sweep not ready, one more ``ABANDONED`` and the
+                                      next period's pair
 ``lowlevel``       lowlevel    2      device response 40 dB down, gaps of 2 to 12 cycles   R6
 ``tone256``        tone256     1      energy at bin 256, twiddle ``k = 256``, gaps of 2    R5
                                       to 12 cycles
@@ -180,26 +197,29 @@ All runs one after another in Verilator on the RTL, ``+period_ns=9.615``:
 =================  ======  ====  ==============================================
 run                result  s     counters at the end
 =================  ======  ====  ==============================================
-``workload``       pass    1.9   SKIPPED 93, SPANS 2
-``backpressure``   pass    1.0   SKIPPED 51, SPANS 1
-``reset_core``     pass    1.5   SKIPPED 47, SPANS 1, after the first reset
-``reset_reg``      pass    1.3   SKIPPED 51, SPANS 1
-``busy_access``    pass    2.2   SKIPPED 93, SPANS 2
-``markers``        pass    2.1   DROPPED 58, SKIPPED 73, SPANS 2
-``shortlong``      pass    1.6   SKIPPED 91, ABANDONED 1, SPANS 2
-``overrun``        pass    1.1   OVERRUNS 16, SKIPPED 46, ABANDONED 1, SPANS 1
-``restart``        pass    1.3   SKIPPED 47, ABANDONED 3, SPANS 1
-``lowlevel``       pass    2.9   SKIPPED 33, SPANS 2
-``tone256``        pass    1.0   SKIPPED 15, SPANS 1
+``workload``       pass    2.5   SKIPPED 93, SPANS 2
+``backpressure``   pass    1.4   SKIPPED 51, SPANS 1
+``reset_core``     pass    1.6   SKIPPED 47, SPANS 1, after the first reset
+``reset_reg``      pass    1.5   SKIPPED 51, SPANS 1
+``busy_access``    pass    2.6   SKIPPED 93, SPANS 2
+``markers``        pass    2.4   DROPPED 58, SKIPPED 73, SPANS 2
+``shortlong``      pass    2.5   SKIPPED 91, ABANDONED 1, SPANS 2
+``overrun``        pass    1.2   OVERRUNS 16, SKIPPED 46, ABANDONED 1, SPANS 1
+``restart``        pass    1.5   SKIPPED 48, ABANDONED 5, SPANS 1
+``lowlevel``       pass    3.1   SKIPPED 33, SPANS 2
+``tone256``        pass    1.2   SKIPPED 15, SPANS 1
 =================  ======  ====  ==============================================
 
-The eleven runs take 17.9 s together, and sign-off's bench check counts 21.6 s
+The eleven runs take 21.7 s together, and sign-off's bench check counts 21.8 s
 of simulation. The workload run gives ``span_cycles`` 148,975 and
 ``point_cycles`` 24, so the span less the Jones pass is 99,823 cycles. One
 changed expectation word, a wrong overrun count in ``meta.hex``, a short
 expectation file, a wrong ready flag and a missing ``pairs.hex`` each fail
-their run. The team simulator gives the same counters for ``reset_core``,
-``restart``, ``lowlevel`` and ``tone256``.
+their run. In ``restart`` a sweep table that gives sweep 2 only 2,090 points
+fails at loading, and a stop shortened to 60 cycles, which is no restart, fails
+the ``ABANDONED`` read and the check of the next pair. The team simulator gives
+the same counters for ``reset_core``, ``restart``, ``lowlevel`` and
+``tone256``.
 
 Sign-off's mutation check catches 29 of the 30 mutants drawn over all modules
 and 20 of 20 in control logic. The survivor forces the state held from a
@@ -224,6 +244,8 @@ Limits
   of a run, with the stream stopped.
 - An overrun within about 20 words before the quiet phase would fall between
   the two ``OVERRUNS`` reads and fail the count.
-- No case has a state-1 sweep that is not ready, so that abandon is not seen.
+- Readiness at the state-1 sweep is seen to fail only for a stop 12 words
+  ahead of it. A state-1 sweep that follows a restart by 15 or 16 words, the
+  edge of the rule, is not driven.
 - Scan ports are held at 0, and ``test_mode`` is raised only around one core
   reset, with ``scan_en`` low.
