@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the slow
+corner for setup and at the fast corner for hold, in ns, with the SDC's 5%
+derate and clock uncertainty. Before the clock tree, clocks are ideal and hold
+is not judged. Overflow is the share of the die over routing capacity at
+global routing. Area is the placed standard-cell area. A dash means the stage
+did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 8 8 8 10 8 10 14
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - first synthesis
+     - 51,603 cells, 4 lanes
+     - synthesis
+     - -1.755
+     - -
+     - -
+     - -
+     - -
+     - 0.761
+     - ``synth_first.rst``
+   * - base placement
+     - 48,163 cells, 2 lanes
+     - detailed placement
+     - +0.457
+     - 0
+     - -
+     - -
+     - -
+     - 0.870
+     - ``place_regions.rst``
+   * - second revision placement
+     - 48,163 cells
+     - detailed placement
+     - +0.502
+     - 0
+     - -
+     - -
+     - -
+     - 0.871
+     - ``place_regions.rst``
+   * - base, placement for CI (pin swaps off)
+     - 48,163 cells
+     - detailed placement
+     - +0.527
+     - 0
+     - -
+     - -
+     - -
+     - 0.876
+     - this table
+   * - second revision, placement for CI
+     - 48,163 cells
+     - detailed placement
+     - +0.374
+     - 0
+     - -
+     - -
+     - -
+     - 0.876
+     - this table
+   * - base, first clock tree and global route
+     - 48,163 cells
+     - global route
+     - -4.135
+     - -
+     - -0.622
+     - 10%
+     - -
+     - -
+     - ``route_1.rst``
+
+The CI placements differ from the first ones by ``repair_timing
+-skip_pin_swap``, without which the proof of the placed netlist against the
+RTL did not finish in 11 minutes, and by a power-grid halo 0.22 um narrower
+around the SRAMs, which joins a VSS rail that the second revision left
+floating under the lower macro row. Their figures come from ``make ci-flow``
+at commit ace517c (placed area from the legalizer's log).
