@@ -627,3 +627,14 @@ Bridge (``reg_port`` on ``clk_reg``, ``cfg_bridge`` on ``clk_core``)
 answer word ``{err, rdata[31:0]}``, holds the core copy of ``CTRL`` and the
 configuration, the counters, and the bridge's table ports (``tw_*``, ``tp_*``
 with ``wen``, ``din``), which the top steers to the tables while ``idle``.
+
+Sign-off
+--------
+
+The block is one flat level with no hardened partition, so the sign-off
+command's timing, read on the flat layout with extracted parasitics, is the
+flat timing of the whole block. No separate flat analysis across a hierarchy
+is needed. Our own scripts cover what the command does not measure: the scan
+shift simulation through every chain, the four-state simulation after reset,
+the L-shaped utilization and pin sides (``scripts/check_floorplan.py``) and
+the kept pins of the second revision (``scripts/compare_pins.py``).
