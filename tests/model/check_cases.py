@@ -19,9 +19,16 @@ def compare(committed, written):
             if not os.path.exists(other) or not filecmp.cmp(os.path.join(folder, name), other,
                                                             shallow=False):
                 differ.append(os.path.normpath(os.path.join(relative, name)))
+    # Folders that the generator does not write hold other tests' inputs
+    generated = set(os.listdir(written))
     for folder, _, files in os.walk(committed):
         relative = os.path.relpath(folder, committed)
+        top = relative.split(os.sep)[0]
+        if relative != "." and top not in generated:
+            continue
         for name in files:
+            if relative == "." and name not in generated:
+                continue
             if not os.path.exists(os.path.join(written, relative, name)):
                 differ.append(os.path.normpath(os.path.join(relative, name)))
     return sorted(differ)
