@@ -4,10 +4,11 @@ Buckram-OVA receiver: floorplan
 The block is a 1.5:1 rectangle whose northeast corner, a third of each side,
 is left to the ADC capture block. Fourteen 1024x32 SRAMs stand in four rows
 along the west two thirds, with two logic channels between the rows. The two
-tables sit under the notch. The logic fills the record channel, the column
-west of the notch and the area under the tables, which is where the ADC stream
-enters and where the results leave. Figures are for the base outline unless a
-column says otherwise, and for the netlist of 48,163 cells.
+tables sit under the notch. Each SRAM wrapper's registers stand in a strip of
+rows directly in front of its macro's pins. The logic fills the record channel,
+the column west of the notch and the area under the tables, which is where the
+ADC stream enters and where the results leave. Figures are for the base
+outline unless a column says otherwise, and for the netlist of 47,861 cells.
 
 Outline
 -------
@@ -38,15 +39,15 @@ not hold.
 ==========================================  ==================  ==================
 figure                                      base                second revision
 ==========================================  ==================  ==================
-die (um)                                    2540.16 x 1693.44   2540.16 x 1632.96
-notch (um)                                  846.72 x 563.22     846.72 x 563.22
+die (um)                                    2528.64 x 1685.88   2528.64 x 1625.40
+notch (um)                                  842.88 x 563.22     842.88 x 563.22
 core margin in x and y (um)                 7.68, 7.56          7.68, 7.56
-L-shaped core (mm2)                         3.761               3.608
+L-shaped core (mm2)                         3.724               3.572
 macros (mm2)                                2.040               2.040
-free core (mm2)                             1.720               1.568
-cells after scan replacement (mm2)          0.819               0.819
-placed cells (mm2)                          0.870               0.871
-utilization of the placed design            50.6%               55.5%
+free core (mm2)                             1.684               1.532
+cells after scan replacement (mm2)          0.798               0.798
+placed cells (mm2)                          0.846               0.845
+utilization of the placed design            50.3%               55.1%
 ==========================================  ==================  ==================
 
 The die height is a whole number of rows (3.78 um) plus the margins, and the
@@ -68,15 +69,18 @@ instances, west to east                row     orient  pins face          x of t
 ``u_rec3`` ``u_buf0`` ``u_buf1``       upper   MX      record channel     7.68
 ``u_resp5`` ``u_buf2`` ``u_buf3``      lower   R0      south channel      7.68
 ``u_resp0`` to ``u_resp4``             south   MX      south channel      7.68
-``u_twiddle`` ``u_taper``              tables  R0      the engine below   1685.76
+``u_twiddle`` ``u_taper``              tables  R0      the engine below   1678.08
 =====================================  ======  ======  =================  ======================
 
 The north row is flush with the core's top edge and the south row with its
-bottom. The double row is centred between them, so that both channels are
-164.98 um high in the base. The tables hang from the notch at the core margin,
-starting where the rows stop, which puts the twiddle table nearest the
-buffers. The buffer banks stand at the east end of the double row, nearest
-the engine, and the southeast corner stays free of macros.
+bottom. The record channel takes 55% of the height that the two channels
+share, so it is 177.32 um high in the base and the south channel 145.08 um.
+With the double row centred, the record channel's east end was the most
+congested part of the block after global routing (run record "Placement:
+wrapper registers at their macros"). The tables hang from the notch at the
+core margin, starting where the rows stop, which puts the twiddle table
+nearest the buffers. The buffer banks stand at the east end of the double
+row, nearest the engine, and the southeast corner stays free of macros.
 
 Second revision
 ---------------
@@ -86,9 +90,9 @@ the block area) at the south edge, with the same netlist. Its die starts at
 y = 60.48 in the base's coordinates, so every kept object reads the same in
 both DEFs. The strip is an even number of rows, so that rows and rails keep
 their orientation. The south row moves north by the strip and the double row
-by half of it, which leaves both channels 134.74 um high. The north row, the
-tables, the notch and the ADC and west pins do not move, and the result pins
-keep their order and x positions. ``make compare-pins`` compares the two DEFs
+by half of it, which leaves the record channel 147.08 um high and the south
+channel 114.84 um. The north row, the tables, the notch and the ADC and west
+pins do not move, and the result pins keep their order and x positions. ``make compare-pins`` compares the two DEFs
 and fails on any difference.
 
 Regions
@@ -98,51 +102,118 @@ Registers belong to a region by the unit in their names. Logic follows the
 registers that it feeds, or, where it feeds only ports, the registers that
 feed it, and belongs to no region where these lie in more than one. The
 placer closes every region to all other cells, so the regions leave room for
-the wrappers, the ownership multiplexers and the buffers of later steps.
+the logic shared between regions and for the buffers of later steps.
+
+Wrapper strips
+~~~~~~~~~~~~~~
+
+Every SRAM wrapper (``u_rec0`` to ``u_taper``) has a region of its own. It is
+a strip in the rows directly in front of the macro's pin edge, from the first
+whole row beyond the halo, as wide as the macro and half the gap to each
+neighbour in its row. The macro's read data arrives 7.25 ns after the clock
+at the slow corner, which leaves 2.4 ns of the period, so the output
+register must stand beside the pin. The input registers and the tie cells
+on the macro's tied pins stand there too. The wires between the wrappers and
+the units then run from register to register with a whole cycle.
+
+A strip holds the wrapper's registers, the logic that feeds them alone (the
+ownership multiplexers of a single memory, for example), and the tie cells
+that design-rule repair adds: one for each tied macro pin and one for the
+reset pin of each register without reset. Placement adds repeaters to the
+wires that leave the strip, and the clock tree stage adds leaf buffers and
+the hold buffers ahead of the macro's inputs, which now follow their
+registers closely. The strips are therefore sized for less than half their
+area in the wrapper's own cells:
+
+=========================  =========  ===============  ====  ===========  ============
+wrappers                   registers  own cells (um2)  rows  strip (um2)  own density
+=========================  =========  ===============  ====  ===========  ============
+``u_rec0`` to ``u_rec3``   108        7,550            10    15,800       48%
+buffers and responses      76         5,720            8     12,660       45%
+``u_twiddle``              74         5,570            8     12,640       44%
+``u_taper``                42         3,160            8     7,200        44%
+=========================  =========  ===============  ====  ===========  ============
+
+All cells together fill the strips to 46% to 56% after placement and to 55%
+to 85% after global routing. The record wrappers need two more rows because
+they also register the bit mask.
+
+Unit regions
+~~~~~~~~~~~~
 
 - ``front_end`` (``u_adc_input``, ``u_phase_tracker``,
   ``u_farrow_resampler``, ``u_record_writer``) takes the column between the
-  north row and the notch, beside the ADC pins, down to the tables' halo, and
-  the record channel.
-- ``engine`` (``u_fft_engine`` with the gate unit, ``u_span_control``, the
-  table wrappers, ``u_cfg_bridge`` and ``u_reg_port``) spans the column below
-  the front end and the area under the tables, 220 um deep. Its west edge
-  meets the east end of the double row, where the buffer banks stand. The
-  bridge and the register port join it because the register read path is
-  bounded to one core period.
-- ``jones`` (``u_jones_unit`` without its FIFO) stands 280 um high on the
-  south row's halo under the notch.
+  north row and the notch, beside the ADC pins, down to 240 um below the
+  tables' halo, and the record channel between the strips.
+- ``engine`` (``u_fft_engine`` with the gate unit, ``u_span_control``,
+  ``u_cfg_bridge`` and ``u_reg_port``) takes the column below the front end
+  and the area under the tables, 290 um below the tables' halo, less the
+  tables' strips. Its west edge meets the east end of the double row, where
+  the buffer banks stand. The bridge and the register port join it because
+  the register read path is bounded to one core period.
+- ``jones`` (``u_jones_unit`` without its FIFO) stands 240 um high on the
+  south row's halo under the notch, less the strip of ``u_resp4``.
 - ``out_fifo`` (``u_jones_unit.u_fifo``) takes the southeast corner beside
   the result pins.
 
-The column below the engine and the band of 140 um between the Jones and
-engine regions (79 um in the second revision) stay free, as do the south
-channel and the strip east of the taper table. Cell areas are those after
-scan replacement, before the placement's own cells, from
+Three rows across the middle of the record channel belong to no region.
+They take the logic that feeds several wrappers, such as the record address,
+and the repeaters of the channel. With the channel closed between the strips
+and the front end, global placement left such logic over the double row, and
+legalization carried it into the south channel.
+
+The column below the engine and the band of 102 um between the Jones and
+engine regions (42 um in the second revision) stay free, as do the south
+channel between its strips and the strip east of the taper table. Cell areas
+are those after scan replacement, before the placement's own cells, from
 ``flow/areas.py regions``:
 
 ===============  ===========  ===============  ==============  ===============  ==============
 region           cells (mm2)  base area (mm2)  base util. (%)  revb area (mm2)  revb util. (%)
 ===============  ===========  ===============  ==============  ===============  ==============
-out_fifo         0.094        0.146            64              0.146            64
-front_end        0.338        0.468            72              0.430            79
-engine           0.168        0.277            60              0.277            60
-jones            0.118        0.237            50              0.237            50
-outside regions  0.102        0.592            17              0.477            21
-whole core       0.819        1.720            47.6            1.568            52.3
+u_rec0           0.007        0.016            44              0.016            44
+u_rec1           0.007        0.016            43              0.016            43
+u_rec2           0.007        0.016            44              0.016            44
+u_rec3           0.007        0.016            44              0.016            44
+u_buf0           0.005        0.013            40              0.013            40
+u_buf1           0.005        0.013            40              0.013            40
+u_resp5          0.005        0.013            38              0.013            38
+u_buf2           0.005        0.013            40              0.013            40
+u_buf3           0.005        0.013            40              0.013            40
+u_resp0          0.005        0.013            38              0.013            38
+u_resp1          0.005        0.013            38              0.013            38
+u_resp2          0.005        0.013            38              0.013            38
+u_resp3          0.005        0.013            38              0.013            38
+u_resp4          0.005        0.013            38              0.013            38
+u_twiddle        0.005        0.013            38              0.013            38
+u_taper          0.003        0.007            39              0.007            39
+out_fifo         0.094        0.142            66              0.142            66
+front_end        0.338        0.470            72              0.432            78
+engine           0.158        0.243            65              0.243            65
+jones            0.118        0.189            62              0.189            62
+outside regions  0.005        0.431            1               0.317            2
+whole core       0.797        1.684            47.4            1.532            52.0
 ===============  ===========  ===============  ==============  ===============  ==============
+
+The strips take about 0.09 mm2 of the record channel from the front end,
+which would leave it at 91% in the base and over 100% in the second
+revision. The front end therefore also reaches down the column past the
+tables, and the engine region is deeper and the Jones region shallower to
+make up for it.
 
 We first gave the engine the area under the tables alone and the front end the
 whole column. The paths from the engine to the buffer and response wrappers
 then crossed the column on wires of over a millimetre and missed by 0.79 ns
-in the second revision, so the engine now reaches the double row (run record
+in the second revision, so the engine reaches the double row (run record
 "Placement: regions, repair and timing").
 
 Before each legalization, a cell that the netlist does not tie to a region
 joins the region that it stands in, or the nearest within 150 um if it stands
 in a keep-out, and leaves any other. The repairs put their buffers into the
 driver's group wherever the loads are, and legalization would otherwise carry
-such buffers back across the block.
+such buffers back across the block. Tie cells are the exception. A tie cell
+whose loads all lie in one region joins that region and is moved beside its
+first load, so that the tie cells of a macro's pins stand in its strip.
 
 Pins
 ----
@@ -156,10 +227,10 @@ revision removes.
 ==========  ======  ======  ===========================================================  ======================  =========
 group       edge    layer   ports, in order                                              centres (um)            pitch
 ==========  ======  ======  ===========================================================  ======================  =========
-ADC stream  notch   Metal3  ``clk_core`` ``rst_core_n`` ``s_adc_*``                      y 1323.00 to 1501.08    3.36
-register    west    Metal3  ``clk_reg`` ``rst_reg_n`` ``reg_*``                          y 1233.12 to 1331.40    1.26
-test        west    Metal3  ``scan_en`` ``test_mode`` ``scan_in`` ``scan_out``           y 428.40 to 485.52      3.36
-results     south   Metal2  ``m_res_*``                                                  x 2188.32 to 2449.44    3.84
+ADC stream  notch   Metal3  ``clk_core`` ``rst_core_n`` ``s_adc_*``                      y 1315.44 to 1493.52    3.36
+register    west    Metal3  ``clk_reg`` ``rst_reg_n`` ``reg_*``                          y 1202.88 to 1333.92    1.68
+test        west    Metal3  ``scan_en`` ``test_mode`` ``scan_in`` ``scan_out``           y 418.32 to 475.44      3.36
+results     south   Metal2  ``m_res_*``                                                  x 2182.56 to 2443.68    3.84
 ==========  ======  ======  ===========================================================  ======================  =========
 
 The supply pins are the TopMetal1 straps.
@@ -208,16 +279,16 @@ The settings are ``flow/settings.tcl`` for both revisions, with the outline in
 ``flow/base.tcl`` and ``flow/revb.tcl``; ``flow/geometry.tcl`` works out every
 coordinate from them.
 
-======================  ==========================================================
+======================  =================================================================
 checkpoint              stage
-======================  ==========================================================
-``1_floorplan``         outline, rows, tracks, macros, keep-outs, pins, regions
+======================  =================================================================
+``1_floorplan``         outline, rows, tracks, macros, keep-outs, pins, regions, strips
 ``2_pdn``               power grid
 ``3_scan_replace``      scan twins
 ``4_global_place``      timing-driven global placement, design-rule repair
 ``5_scan_stitch``       eight chains by location
 ``6_detail_place``      repair, legalization, timing
-======================  ==========================================================
+======================  =================================================================
 
 ``make floorplan-base`` and ``make place-base`` run to the first and the last;
 every checkpoint is a target of its own (``build/pnr_base/2_pdn.odb``).
@@ -228,7 +299,10 @@ not change the netlist. Design rules are repaired after it, with wires capped
 at 400 um. After stitching come design rules, setup, design rules again
 (timing repair leaves weak cells on some long wires) and setup again. All of
 this runs at the slow corner with ideal clocks and the SDC's 5% derate and
-clock uncertainty. Each timing stage writes
+clock uncertainty. The floorplan stage stops when a strip leaves the core or
+meets a keep-out or another strip, and detailed placement stops when a
+wrapper's register, or a tie cell on its macro's pins, stands outside the
+wrapper's strip. Each timing stage writes
 ``reports/<stage>_timing.rpt``, the worst path into each unit in
 ``<stage>_units.rpt`` and ``<stage>_unit_paths.rpt``.
 

@@ -80,11 +80,12 @@ def size(args):
         if best is None or abs(util - target) < abs(best[0] - target):
             best = (util, width, height, notch_w, notch_h, core)
     util, width, height, notch_w, notch_h, core = best
-    channel = (height - 2 * my - 4 * big_h - gap) / 2
+    between = height - 2 * my - 4 * big_h - gap
+    record = between * plan.number("record_share")
     print(f"macros                                  {macros / 1e6:.4f} mm2")
     print(f"L-shaped core                           {core / 1e6:.4f} mm2")
     print(f"utilization                             {100 * util:.2f} %")
-    print(f"channels                                {channel:.2f} um")
+    print(f"record and south channels               {record:.2f} um, {between - record:.2f} um")
     print(f"set die_width      {width:.2f}")
     print(f"set die_height     {height:.2f}")
     print(f"set notch_width    {notch_w:.2f}")

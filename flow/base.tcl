@@ -1,8 +1,8 @@
 # BASE OUTLINE
 set revision       base
-set die_width      2540.16
-set die_height     1693.44
-set notch_width    846.72
+set die_width      2528.64
+set die_height     1685.88
+set notch_width    842.88
 set notch_height   563.22
 set core_margin_x  7.68
 set core_margin_y  7.56

@@ -148,6 +148,92 @@ proc check_macros {} {
   puts "macros: [expr {[llength $boxes] / 2}] as planned"
 }
 
+# Every wrapper strip inside the core and clear of the keep-outs
+# and of the other strips. A channel too low for the strips that face into
+# it shows here.
+proc check_strips {} {
+  set problems {}
+  set seen {}
+  foreach strip $::strip_plan {
+    lassign $strip wrapper rows box
+    if {![box_inside $box $::core_box] || [box_overlap $box $::core_cut_box]} {
+      lappend problems "the strip of $wrapper leaves the L-shaped core: [box_um $box]"
+    }
+    foreach keepout $::keepout_boxes {
+      if {[box_overlap $box $keepout]} {
+        lappend problems "the strip of $wrapper runs into the keep-out [box_um $keepout]: [box_um $box]"
+      }
+    }
+    foreach {other other_box} $seen {
+      if {[box_overlap $box $other_box]} {
+        lappend problems "the strips of $wrapper and $other overlap"
+      }
+    }
+    lappend seen $wrapper $box
+  }
+  if {[llength $problems]} {
+    flow_fail "faults in the wrapper strips: [llength $problems]" $problems
+  }
+  puts "strips: [llength $::strip_plan] wrapper strips clear of the keep-outs"
+}
+
+# Every register of a wrapper, and every tie cell on its macro's pins, inside
+# the wrapper's strip after legalization.
+proc check_wrapper_strips {} {
+  set dbu [[block] getDbUnitsPerMicron]
+  set problems {}
+  set registers {}
+  set strip_of {}
+  if {![llength $::strip_plan]} {
+    lappend problems "the plan has no wrapper strips"
+  }
+  foreach strip $::strip_plan {
+    lassign $strip wrapper rows box
+    dict set strip_of $wrapper $box
+    dict set registers $wrapper 0
+  }
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    set name [string map {\\ ""} [$inst getName]]
+    set wrapper ""
+    if {[is_flop $inst]} {
+      set wrapper [lindex [split $name "./"] 0]
+      if {![dict exists $strip_of $wrapper]} { continue }
+      dict incr registers $wrapper
+    } elseif {[is_tie [$inst getMaster]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} { continue }
+        foreach load [$net getITerms] {
+          set macro [$load getInst]
+          if {![[$macro getMaster] isBlock]} { continue }
+          set owner [lindex [split [string map {\\ ""} [$macro getName]] "./"] 0]
+          if {[dict exists $strip_of $owner]} { set wrapper $owner }
+        }
+      }
+      if {$wrapper eq ""} { continue }
+    } else {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    set strip [lmap v [dict get $strip_of $wrapper] {um $v}]
+    if {![box_inside $box $strip]} {
+      lappend problems "$name stands at [box_um [lmap v $box {expr {double($v) / $dbu}}]],\
+        outside the strip of $wrapper [box_um [dict get $strip_of $wrapper]]"
+    }
+  }
+  dict for {wrapper count} $registers {
+    if {$count == 0} {
+      lappend problems "no register of $wrapper found"
+    }
+  }
+  if {[llength $problems]} {
+    flow_fail "wrapper cells outside their strips: [llength $problems]" $problems
+  }
+  puts "strips: [tcl::mathop::+ {*}[dict values $registers]] wrapper registers and their macros' tie cells in their strips"
+}
+
 # Every supply pin on its own net after global_connect, and each net's grid
 # in one piece. Before legalization the cells stand off their rails, so
 # check_power_grid then judges the grid alone.
@@ -311,6 +397,11 @@ proc region_members {} {
 # region joins the region that it stands in, or the nearest one within reach
 # if it stands in a keep-out, and leaves any other. The repairs put their
 # buffers into the driver's group, wherever the loads are.
+#
+# Tie cells are the exception. Design-rule repair gives each tied SRAM pin
+# and each reset pin of a flip-flop without reset a tie cell of its own and
+# stands it anywhere, so a tie cell joins the region of the cells it drives
+# and is moved beside the first of them.
 proc box_distance {x y box} {
   lassign $box x0 y0 x1 y1
   set dx [expr {max($x0 - $x, 0, $x - $x1)}]
@@ -318,10 +409,63 @@ proc box_distance {x y box} {
   return [expr {hypot($dx, $dy)}]
 }
 
+proc is_tie {master} {
+  set outputs 0
+  set others 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs } else { incr others }
+  }
+  return [expr {$outputs == 1 && $others == 0}]
+}
+
+# Region of every load of a tie cell and the first load's pin, or nothing
+# where the loads lie in more than one region or in none.
+proc tie_loads {inst members} {
+  set owner ""
+  set first ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial]} { continue }
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} { continue }
+      set name [string map {\\ ""} [[$load getInst] getName]]
+      if {![dict exists $members $name]} { return {} }
+      set region [dict get $members $name]
+      if {$owner ne "" && $region ne $owner} { return {} }
+      set owner $region
+      if {$first eq ""} { set first $load }
+    }
+  }
+  return [expr {$owner eq "" ? {} : [list $owner $first]}]
+}
+
+# Lower-left corner for inst beside pin, inside the nearest of boxes
+proc beside_pin {inst pin boxes} {
+  set dbu [[block] getDbUnitsPerMicron]
+  lassign [$pin getAvgXY] found px py
+  set px [expr {double($px) / $dbu}]
+  set py [expr {double($py) / $dbu}]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set best ""
+  foreach box $boxes {
+    set distance [box_distance $px $py $box]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      lassign $box x0 y0 x1 y1
+      set x [expr {min(max($px, $x0), $x1 - $width)}]
+      set y [expr {min(max($py, $y0), $y1 - $height)}]
+    }
+  }
+  return [list [um $x] [um $y]]
+}
+
 proc settle_into_regions {} {
   set members [region_members]
   set dbu [[block] getDbUnitsPerMicron]
   set regions {}
+  set group_of {}
   foreach group [[block] getGroups] {
     set region [$group getRegion]
     if {$region eq "NULL"} { continue }
@@ -330,11 +474,37 @@ proc settle_into_regions {} {
       lappend boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($v) / $dbu}}]
     }
     lappend regions $group $boxes
+    dict set group_of [$group getName] $group
   }
+  set ties {}
   set joined 0
   set released 0
+  set tie_moves 0
+  set tie_distance 0.0
   foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [dict exists $members [string map {\\ ""} [$inst getName]]]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $members [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    if {![dict exists $ties [$master getName]]} {
+      dict set ties [$master getName] [is_tie $master]
+    }
+    set group [$inst getGroup]
+    if {[dict get $ties [$master getName]] && [llength [set loads [tie_loads $inst $members]]]} {
+      lassign $loads owner pin
+      set target [dict get $group_of $owner]
+      lassign [$inst getLocation] x0 y0
+      lassign [beside_pin $inst $pin [dict get $regions $target]] x y
+      if {abs($x - $x0) + abs($y - $y0) > [um 20.0]} {
+        $inst setLocation $x $y
+        incr tie_moves
+        set tie_distance [expr {$tie_distance + double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+      }
+      if {$group ne $target} {
+        if {$group ne "NULL"} { $group removeInst $inst }
+        $target addInst $inst
+        incr joined
+      }
       continue
     }
     lassign [$inst getLocation] x y
@@ -346,16 +516,15 @@ proc settle_into_regions {} {
     }
     set nearest "NULL"
     set best [expr {$blocked ? $::settle_reach : 0}]
-    foreach {group boxes} $regions {
+    foreach {other boxes} $regions {
       foreach box $boxes {
         set distance [box_distance $x $y $box]
         if {$distance <= $best} {
-          set nearest $group
+          set nearest $other
           set best $distance
         }
       }
     }
-    set group [$inst getGroup]
     if {$group ne "NULL" && $group ne $nearest} {
       $group removeInst $inst
       set group "NULL"
@@ -367,6 +536,8 @@ proc settle_into_regions {} {
     }
   }
   puts "regions: $joined free cells joined a region, $released left one"
+  puts [format "regions: %d tie cells moved beside their loads, %.0f um on average" \
+    $tie_moves [expr {$tie_moves ? $tie_distance / $tie_moves : 0}]]
 }
 
 # TIMING REPORTS

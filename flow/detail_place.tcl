@@ -23,6 +23,7 @@ settle_into_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_wrapper_strips
 global_connect
 check_supplies 1
 

@@ -78,10 +78,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # REGIONS
-foreach {name units} $regions {
+check_strips
+foreach region_entry $region_plan {
+  lassign $region_entry name units boxes
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  foreach box $region_box($name) {
+  foreach box $boxes {
     lassign $box x0 y0 x1 y1
     odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
   }

@@ -39,6 +39,7 @@ set macro_master(u_twiddle) RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_master(u_taper)   RM_IHPSG13_1P_256x16_c2_bm_bist
 set macro_gap        2.40      ;# side by side within a row
 set back_to_back_gap 2.52      ;# between the halves of the double row
+set record_share   0.55        ;# the record channel's part of the height that the two channels share
 set macro_halo       10.0
 # The SRAMs' signal pins are on their south edge in R0, so MX faces them north.
 set orient_for_facing(south) R0
@@ -57,16 +58,25 @@ set macro_rows {
 # Registers belong to the first region whose unit prefix their name carries,
 # and logic to the region of all the registers that it feeds.
 # The placer closes every region to all other cells, so the regions leave
-# rows free for the wrappers, the ownership multiplexers and later buffers.
+# rows free for the ownership multiplexers and later buffers.
 set regions {
   out_fifo   {u_jones_unit.u_fifo}
   front_end  {u_adc_input u_phase_tracker u_farrow_resampler u_record_writer}
-  engine     {u_fft_engine u_span_control u_twiddle u_taper u_cfg_bridge u_reg_port}
+  engine     {u_fft_engine u_span_control u_cfg_bridge u_reg_port}
   jones      {u_jones_unit}
 }
 set settle_reach   150.0       ;# from a keep-out into a region, at legalization
-set jones_depth    280.0       ;# above the south row's halo
-set engine_depth   220.0       ;# below the tables' halo
+
+# Every SRAM wrapper has a strip of its own in the rows in front of its
+# macro's pin edge, beyond the halo. The macro's read data leaves 7.25 ns
+# after the clock at the slow corner, so the output register must stand by
+# the pin, and the input registers stand there too.
+set strip_rows     8           ;# rows of a strip
+set strip_rows_of  {u_rec0 10 u_rec1 10 u_rec2 10 u_rec3 10}  ;# the record wrappers also register the bit mask
+set jones_depth    240.0       ;# above the south row's halo
+set engine_depth   290.0       ;# below the tables' halo
+set front_end_depth 240.0      ;# of the column, below the tables' halo
+set free_rows      3           ;# across the record channel, between the front end's two parts
 
 # PINS
 set pin_width      0.20
