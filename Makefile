@@ -58,3 +58,4 @@ ci:
 	bash scripts/ci_flow.sh
 
 FORCE:
+include flow/backend.mk

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+load_corners 7_cts
+load_tree_constraints
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+# CAPACITY
+# Metal2 carries most pin access, so it keeps the largest reserve. The cuts
+# of 0.65, 0.5 and 0.15 that speed up detailed routing on emptier blocks
+# overflowed 87,000 tracks here, and these lower ones leave the same share
+# of the die short, so they only weigh the layers against each other.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4-Metal5 0.10
+
+# GLOBAL ROUTE
+# Overflow stops the stage, because it only grows in detailed routing.
+# A trial run can set GLOBAL_ROUTE_ARGS to -allow_congestion to go on.
+global_route -congestion_report_file $build_dir/reports/8_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+estimate_parasitics -global_routing
+report_stage 8_global_route_before_repair
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+place_ties_at_pins
+settle_into_regions
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/8_congestion_incremental.rpt
+
+# ANTENNAS
+# Diodes go in now, while the rows still have room. The detailed router
+# mends the rest by moving wires up a layer.
+repair_antennas $antenna_cell -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/8_antennas.rpt
+
+# TIMING
+estimate_parasitics -global_routing
+report_stage 8_global_route
+
+save_stage 8_global_route
+write_guides $build_dir/8_global_route.guide

@@ -1,0 +1,112 @@
+# ROUTING STAGES
+# Base outline only. Each stage reads the one before from build/pnr_base/.
+ROUTE_THREADS     ?= 8
+ROUTE_ITERATIONS  ?= 64
+GLOBAL_ROUTE_ARGS ?=
+FINAL_STAGE       ?= 10_finish
+ROUTE_BUILD       := $(PNR_PREFIX)base
+PNR_TOOL_HOOKS    ?= tools/pnr_backend.tcl
+ROUTE_SETTINGS    := flow/backend.tcl flow/common.tcl flow/settings.tcl flow/geometry.tcl flow/base.tcl \
+                     $(PNR_TOOL_HOOKS)
+PYTHON_EXE        ?= python3
+
+# The layout is made with the flow platform's technology and cell LEFs, whose
+# via rules the DEF names, so the GDS is streamed with the same ones.
+KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS        := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+GDS_ARGS     := --map $(PLATFORM_DIR)/sg13g2.map \
+                --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(SRAMS:%=--lef $(KIT_DIR)/sg13g2_sram/lef/%.lef) \
+                --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                $(SRAMS:%=--gds $(KIT_DIR)/sg13g2_sram/gds/%.gds)
+
+.PHONY: route-base eco-base gds-base scan-shift-base reset-x-base clock-report-base backend-checks
+
+.PRECIOUS: $(ROUTE_BUILD)/%.odb
+
+# $(1) stage
+define route_stage
+	@mkdir -p $(ROUTE_BUILD)/logs $(ROUTE_BUILD)/reports
+	PNR_REV=base PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
+	PNR_SDC=$(PNR_SDC) PNR_TOOL_HOOKS=$(PNR_TOOL_HOOKS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" \
+	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(1).tcl \
+	    > $(ROUTE_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ROUTE_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h "^stage " $(ROUTE_BUILD)/logs/$(1).log || true
+endef
+
+$(ROUTE_BUILD)/7_cts.odb: $(ROUTE_BUILD)/6_detail_place.odb flow/7_cts.tcl $(ROUTE_SETTINGS) $(PNR_SDC)
+	$(call route_stage,7_cts)
+
+$(ROUTE_BUILD)/8_global_route.odb: $(ROUTE_BUILD)/7_cts.odb flow/8_global_route.tcl $(ROUTE_SETTINGS)
+	$(call route_stage,8_global_route)
+
+$(ROUTE_BUILD)/9_detail_route.odb: $(ROUTE_BUILD)/8_global_route.odb flow/9_detail_route.tcl $(ROUTE_SETTINGS)
+	$(call route_stage,9_detail_route)
+
+$(ROUTE_BUILD)/10_finish.odb: $(ROUTE_BUILD)/9_detail_route.odb flow/10_finish.tcl $(ROUTE_SETTINGS)
+	$(call route_stage,10_finish)
+
+$(ROUTE_BUILD)/11_eco.odb: $(ROUTE_BUILD)/10_finish.odb flow/11_eco.tcl $(ROUTE_SETTINGS)
+	$(call route_stage,11_eco)
+
+# FINAL FILES
+# The sign-off configuration names final.def and final.gds. They are copies
+# of the last stage, 10_finish, or 11_eco once an ECO is part of the flow.
+$(ROUTE_BUILD)/final.def: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
+	cp $(ROUTE_BUILD)/$(FINAL_STAGE).def $@
+	cp $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(ROUTE_BUILD)/final.odb
+	cp $(ROUTE_BUILD)/$(FINAL_STAGE).v $(ROUTE_BUILD)/final.v
+
+$(ROUTE_BUILD)/final.gds: $(ROUTE_BUILD)/final.def flow/gds.py
+	cd $(ROUTE_BUILD) && $(PYTHON_EXE) $(CURDIR)/flow/gds.py --def final.def --top $(TOP) --out final.gds $(GDS_ARGS) \
+	    > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	@tail -1 $(ROUTE_BUILD)/logs/gds.log
+
+route-base: $(ROUTE_BUILD)/final.gds
+eco-base:
+	$(MAKE) FINAL_STAGE=11_eco $(ROUTE_BUILD)/final.gds
+gds-base: $(ROUTE_BUILD)/final.gds
+
+# BACKEND CHECKS
+# Each runs on the final netlist or database and fails on what it finds. The
+# simulations take the fast corner's delays, and the cells' timing checks
+# stay off, because the kit's scan flip-flop checks D while SCE selects SCD.
+CHECK_BUILD := build/backend_checks
+CHECK_ENV    = PNR_REV=base PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
+               PNR_SDC=$(PNR_SDC) PNR_TOOL_HOOKS=$(PNR_TOOL_HOOKS) CHECK_STAGE=final
+CELL_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAMS:%=$(KIT_DIR)/sg13g2_sram/verilog/%.v)
+GATE_SIM     = $(SIM) +notimingchecks -f netlist.f
+
+$(CHECK_BUILD)/netlist.f: $(ROUTE_BUILD)/final.def
+	@mkdir -p $(CHECK_BUILD)
+	printf '%s\n' $(CELL_MODELS) $(CURDIR)/$(ROUTE_BUILD)/final.v > $@
+
+$(CHECK_BUILD)/final.sdf: $(ROUTE_BUILD)/final.def scripts/write_sdf.tcl
+	@mkdir -p $(CHECK_BUILD)
+	$(CHECK_ENV) SDF_FILE=$@ $(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/write_sdf.tcl \
+	    > $(CHECK_BUILD)/write_sdf.log 2>&1 || { tail -20 $(CHECK_BUILD)/write_sdf.log; exit 1; }
+
+scan-shift-base: $(CHECK_BUILD)/netlist.f $(CHECK_BUILD)/final.sdf scripts/scan_shift_tb.sv scripts/scan_lengths.py
+	python3 scripts/scan_lengths.py $(ROUTE_BUILD)/reports/scan_chains.rpt > $(CHECK_BUILD)/scan_lengths.txt
+	cd $(CHECK_BUILD) && $(GATE_SIM) $(CURDIR)/scripts/scan_shift_tb.sv --top scan_shift_tb --seed 1 \
+	    +sdf=final.sdf $$(cat scan_lengths.txt) > scan_shift.log 2>&1 || { tail -20 scan_shift.log; exit 1; }
+	@grep -h "^scan shift" $(CHECK_BUILD)/scan_shift.log
+
+reset-x-base: $(CHECK_BUILD)/netlist.f $(CHECK_BUILD)/final.sdf scripts/reset_x_tb.sv
+	cd $(CHECK_BUILD) && $(GATE_SIM) $(CURDIR)/scripts/reset_x_tb.sv --top reset_x_tb --seed 1 \
+	    +sdf=final.sdf > reset_x.log 2>&1 || { tail -20 reset_x.log; exit 1; }
+	@grep -h "^reset" $(CHECK_BUILD)/reset_x.log
+
+clock-report-base: $(ROUTE_BUILD)/final.def scripts/clock_report.tcl
+	@mkdir -p $(CHECK_BUILD)
+	$(CHECK_ENV) CLOCK_REPORT=$(CHECK_BUILD)/clock_report.txt \
+	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/clock_report.tcl \
+	    > $(CHECK_BUILD)/clock_report.log 2>&1 || { tail -20 $(CHECK_BUILD)/clock_report.log; exit 1; }
+	@cat $(CHECK_BUILD)/clock_report.txt
+
+backend-checks: scan-shift-base reset-x-base clock-report-base

@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] .. flow backend.tcl]
+
+load_corners $::env(CHECK_STAGE)
+load_tree_constraints
+extract_parasitics -ext_model_file $rc_rules
+
+# PORT REGISTERS
+# The registers that the data ports of each interface reach in one step
+set port_groups {
+  clk_core {inputs {s_adc_* m_res_tready} outputs {m_res_*}}
+  clk_reg  {inputs {reg_req reg_we reg_addr* reg_wdata*} outputs {reg_rdata* reg_ack}}
+}
+
+proc clock_pin_of {pin} {
+  set inst [get_cells -of_objects $pin]
+  foreach name {CLK A_CLK} {
+    set clock_pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {[llength $clock_pin]} { return $clock_pin }
+  }
+  return {}
+}
+
+proc latency {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc summary {values} {
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  return [list [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+}
+
+set out [open $::env(CLOCK_REPORT) w]
+puts $out [format "%-9s %-8s %6s %9s %9s %9s %9s %11s" clock pins count "min(ns)" "mean(ns)" "max(ns)" "skew(ns)" "from mean"]
+dict for {clock ports} $port_groups {
+  set all {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend all [latency $pin]
+  }
+  if {[llength $all] == 0} { error "clock $clock reaches no register" }
+  lassign [summary $all] low mean high
+  puts $out [format "%-9s %-8s %6d %9.3f %9.3f %9.3f %9.3f %11s" $clock all [llength $all] $low $mean $high [expr {$high - $low}] -]
+
+  set registers {}
+  foreach pin [get_fanout -from [get_ports [dict get $ports inputs]] -endpoints_only -flat] {
+    foreach clock_pin [clock_pin_of $pin] { dict set registers [get_full_name $clock_pin] $clock_pin }
+  }
+  foreach pin [get_fanin -to [get_ports [dict get $ports outputs]] -startpoints_only -flat] {
+    foreach clock_pin [clock_pin_of $pin] { dict set registers [get_full_name $clock_pin] $clock_pin }
+  }
+  if {[dict size $registers] == 0} { error "no port registers found on $clock" }
+  set values {}
+  set farthest 0.0
+  dict for {name pin} $registers {
+    set value [latency $pin]
+    lappend values $value
+    set farthest [expr {max($farthest, abs($value - $mean))}]
+  }
+  lassign [summary $values] low port_mean high
+  puts $out [format "%-9s %-8s %6d %9.3f %9.3f %9.3f %9.3f %11.3f" $clock ports [llength $values] $low $port_mean $high [expr {$high - $low}] $farthest]
+}
+puts $out ""
+puts $out "Arrivals are the latest rising clock edges over both corners, extracted wires, propagated clocks."
+puts $out "'from mean' is the largest distance of a port register's arrival from the mean of all registers of its clock."
+close $out
