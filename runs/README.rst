@@ -82,6 +82,46 @@ did not produce the figure.
      - -
      - -
      - ``route_1.rst``
+   * - base, CI from a clean clone
+     - 47,861 cells
+     - detailed placement
+     - +0.300
+     - 0
+     - -
+     - -
+     - -
+     - 0.852
+     - this table
+   * - second revision, CI from a clean clone
+     - 47,861 cells
+     - detailed placement
+     - +0.274
+     - 0
+     - -
+     - -
+     - -
+     - 0.854
+     - this table
+   * - base, wrapper strips, trial route
+     - 47,861 cells
+     - global route
+     - -4.980
+     - -
+     - -0.175
+     - 393 edges
+     - -
+     - -
+     - ``place_wrappers.rst``
+   * - second revision, wrapper strips, trial route
+     - 47,861 cells
+     - global route
+     - +0.380
+     - 0
+     - +0.076
+     - 299 edges
+     - -
+     - -
+     - ``place_wrappers.rst``
 
 The CI placements differ from the first ones by ``repair_timing
 -skip_pin_swap``, without which the proof of the placed netlist against the
@@ -89,3 +129,9 @@ RTL did not finish in 11 minutes, and by a power-grid halo 0.22 um narrower
 around the SRAMs, which joins a VSS rail that the second revision left
 floating under the lower macro row. Their figures come from ``make ci-flow``
 at commit ace517c (placed area from the legalizer's log).
+
+The clean-clone rows come from ``.ci/run`` at commit 5287fa4, after the
+mask registers of the non-record wrappers were removed. The wrapper-strip
+rows come from the trial routes of ``place_wrappers.rst`` at commit ae7ab95;
+after detailed placement those runs read +1.097 ns (base) and +1.107 ns
+(second revision).
