@@ -5,7 +5,7 @@ module jones_fifo (
   input  logic        push,
   input  logic [63:0] push_data,
   input  logic        push_final,    // the pass's last word
-  output logic        pop,
+  output logic        pop,           // an entry leaves for the output register
   output logic        m_res_tvalid,
   input  logic        m_res_tready,
   output logic [63:0] m_res_tdata,
@@ -61,19 +61,46 @@ module jones_fifo (
       end
       if (push && push_final) begin
         final_in <= 1'b1;
-      end else if (pop && m_res_tlast) begin
+      end else if (pop && head_last) begin
         final_in <= 1'b0;
       end
     end
   end
 
   // Once the last word is in, it is the one that leaves the FIFO last
-  assign count        = write_ptr - read_ptr;
-  assign m_res_tvalid = count != 5'd0;
-  assign m_res_tuser  = read_ptr[1:0];
-  assign m_res_tlast  = final_in && count == 5'd1;
-  assign pop          = m_res_tvalid && m_res_tready;
+  logic        head_valid;
+  logic        head_last;
+  logic        out_free;
 
-  assign m_res_tdata = entry[read_ptr[3:0]];
+  assign count      = write_ptr - read_ptr;
+  assign head_valid = count != 5'd0;
+  assign head_last  = final_in && count == 5'd1;
+  assign out_free   = !m_res_tvalid || m_res_tready;
+  assign pop        = head_valid && out_free;
+
+  // OUTPUT REGISTER
+  // The ports come straight from flip-flops, because the result stream's
+  // 4.8 ns output budget leaves no room for the entry multiplexer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_res_tvalid <= 1'b0;
+      m_res_tuser  <= 2'd0;
+      m_res_tlast  <= 1'b0;
+    end else begin
+      if (out_free) begin
+        m_res_tvalid <= head_valid;
+      end
+      if (pop) begin
+        m_res_tuser <= read_ptr[1:0];
+        m_res_tlast <= head_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      m_res_tdata <= entry[read_ptr[3:0]];
+    end
+  end
 
 endmodule

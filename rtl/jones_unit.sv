@@ -71,7 +71,7 @@ module jones_unit
   assign load       = busy && (!window || last_cycle) && (prologue || point != 11'h7FF) && space >= 5'd4;
   assign issue      = kick || (load && point != 11'h7FE);
   assign read_point = kick ? 11'd0 : point + 11'd2;
-  assign last_pop   = pop && m_res_tlast;
+  assign last_pop   = m_res_tvalid && m_res_tready && m_res_tlast;
 
   // Registered so that m_res_tready, which arrives late, stops here
   always_ff @(posedge clk or negedge rst_n) begin
