@@ -3,6 +3,7 @@
 ROUTE_THREADS     ?= 8
 ROUTE_ITERATIONS  ?= 64
 GLOBAL_ROUTE_ARGS ?=
+SIGNOFF_SPEF_DIR  ?=
 FINAL_STAGE       ?= 10_finish
 ROUTE_BUILD       := $(PNR_PREFIX)base
 PNR_TOOL_HOOKS    ?= tools/pnr_backend.tcl
@@ -26,15 +27,15 @@ GDS_ARGS     := --map $(PLATFORM_DIR)/sg13g2.map \
 
 .PRECIOUS: $(ROUTE_BUILD)/%.odb
 
-# $(1) stage
+# $(1) stage script, $(2) more environment, $(3) log name if not the script's
 define route_stage
 	@mkdir -p $(ROUTE_BUILD)/logs $(ROUTE_BUILD)/reports
 	PNR_REV=base PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
 	PNR_SDC=$(PNR_SDC) PNR_TOOL_HOOKS=$(PNR_TOOL_HOOKS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" \
+	GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SIGNOFF_SPEF_DIR="$(SIGNOFF_SPEF_DIR)" $(2) \
 	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(1).tcl \
-	    > $(ROUTE_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ROUTE_BUILD)/logs/$(1).log; exit 1; }
-	@grep -h "^stage " $(ROUTE_BUILD)/logs/$(1).log || true
+	    > $(ROUTE_BUILD)/logs/$(or $(3),$(1)).log 2>&1 || { tail -30 $(ROUTE_BUILD)/logs/$(or $(3),$(1)).log; exit 1; }
+	@grep -h "^stage " $(ROUTE_BUILD)/logs/$(or $(3),$(1)).log || true
 endef
 
 $(ROUTE_BUILD)/7_cts.odb: $(ROUTE_BUILD)/6_detail_place.odb flow/7_cts.tcl $(ROUTE_SETTINGS) $(PNR_SDC)
@@ -51,6 +52,10 @@ $(ROUTE_BUILD)/10_finish.odb: $(ROUTE_BUILD)/9_detail_route.odb flow/10_finish.t
 
 $(ROUTE_BUILD)/11_eco.odb: $(ROUTE_BUILD)/10_finish.odb flow/11_eco.tcl $(ROUTE_SETTINGS)
 	$(call route_stage,11_eco)
+
+# A second round on the sign-off command's parasitics of the first
+$(ROUTE_BUILD)/12_eco.odb: $(ROUTE_BUILD)/11_eco.odb flow/11_eco.tcl $(ROUTE_SETTINGS)
+	$(call route_stage,11_eco,ECO_FROM=11_eco ECO_TO=12_eco,12_eco)
 
 # FINAL FILES
 # The sign-off configuration names final.def and final.gds. They are copies

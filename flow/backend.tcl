@@ -14,6 +14,10 @@ source $::env(PNR_TOOL_HOOKS)
 # views ask for, so every hold repair keeps that much in hand.
 set hold_margin    0.10
 set setup_margin   0.05
+# ECO design-rule margins, percent of each limit, for the wires the
+# flow's extraction reads lighter than the sign-off's
+set eco_slew_margin 20
+set eco_cap_margin  20
 
 # BOTH CORNERS
 # Setup is repaired at the slow corner and hold at the fast one, so every
