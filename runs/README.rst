@@ -122,6 +122,36 @@ did not produce the figure.
      - -
      - -
      - ``place_wrappers.rst``
+   * - base, clean route and first ECO
+     - 47,861 cells
+     - GDS
+     - +0.765
+     - 0
+     - +0.100
+     - 18 edges
+     - 0
+     - 0.882
+     - ``route_3.rst``
+   * - base, first full sign-off
+     - 47,861 cells
+     - sign-off
+     - -0.824
+     - -1.879
+     - met
+     - -
+     - not finished
+     - 0.882
+     - ``signoff_1.rst``
+   * - base, rebuild with the output register
+     - 47,861 cells
+     - first ECO
+     - -2.244
+     - -23.106
+     - +0.100
+     - -
+     - 0
+     - -
+     - ``signoff_1.rst``
 
 The CI placements differ from the first ones by ``repair_timing
 -skip_pin_swap``, without which the proof of the placed netlist against the
@@ -135,3 +165,8 @@ mask registers of the non-record wrappers were removed. The wrapper-strip
 rows come from the trial routes of ``place_wrappers.rst`` at commit ae7ab95;
 after detailed placement those runs read +1.097 ns (base) and +1.107 ns
 (second revision).
+
+The clean route's setup and hold are the flow's own extraction after its ECO;
+the sign-off row is the sign-off command's extraction of the same database
+(TNS is its total over the four failing endpoints), and its DRC column is the
+sign-off command's deck.
