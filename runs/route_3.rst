@@ -2,7 +2,8 @@ Routing: first clean route of the base outline
 ==============================================
 
 This run took the base outline from the placement with the wrapper strips
-(``runs/place_wrappers.rst``, commit ae7ab95, 47,861 netlist cells) through
+(``runs/place_wrappers.rst``, 47,861 netlist cells), with the flow of commit
+39eda73, through
 the clock tree, global and detailed routing, finishing and the ECO stage,
 with ``make place-base PNR_THREADS=8``, then ``make
 build/pnr_base/9_detail_route.odb GLOBAL_ROUTE_ARGS=-allow_congestion
