@@ -139,7 +139,7 @@ did not produce the figure.
      - -1.879
      - met
      - -
-     - not finished
+     - 0
      - 0.882
      - ``signoff_1.rst``
    * - base, rebuild with the output register

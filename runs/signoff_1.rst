@@ -11,9 +11,10 @@ result stream got its output register (commit 098ce37), so its RTL is that of
 Results
 -------
 
-Passed: lock, design, size, placement, bench, grid, antenna, parasitics,
-corners, coverage, equiv, macros, constrained, clocks, exceptions, sdc,
-mutants, power, routing, ir, lvs and rtl.
+Passed: lock, design, size, placement, bench, gatesim, grid, antenna,
+parasitics, corners, coverage, equiv, macros, constrained, clocks,
+exceptions, sdc, mutants, power, routing, ir, lvs, rtl, drc and goals. The
+run took 52 minutes, of which the DRC deck took most.
 
 .. code-block:: text
 
@@ -30,6 +31,11 @@ mutants, power, routing, ir, lvs and rtl.
            fail unlisted/func: 1884 crossings with no [[crossing]] entry
    PASS  ir           2 of 2 items passed, 978 s
    PASS  lvs          12 of 12 items passed, 1229 s
+   PASS  drc          3 of 3 items passed, 3105 s
+           note: density was not checked
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ova_rx: run once with --record, and commit it
+   SIGNOFF FAIL ova_rx (not signed off): 25 passed; failed: structure, crossings, slack, electrical, record
 
 The same misses stand at the typical corner and in the shift mode for slew and
 load. Hold passed at every corner and mode.
@@ -57,10 +63,9 @@ Diagnosis and fixes
 - Port buffers: the ECO now runs ``buffer_ports`` on inputs and outputs. They
   belong in the placement stages and move there next.
 
-Still running when this record was written, 47 minutes into the run: DRC
-(the kit's deck with its extra rules) and the gate-level simulation; the
-goals, faults and record checks report only at the end. Not part of this
-run: the second revision, and the abstract and timing views.
+The record check needs ``runs/signoff.csv``, which a run with ``--record``
+writes; none has been made, because the database is to change first. Not
+part of this run: the second revision, and the abstract and timing views.
 A rebuild with the output register (``build/pnr_r2_base``) routed clean but
 its first ECO round ended at -2.244 ns by the flow's extraction, on a
 front-end net that repair buffered along a detour, so it was not taken to
