@@ -30,25 +30,31 @@ The ADC pins stand on the notch's east-facing edge, inside the bounding box.
 At the top level the block's abstract must be cut to the L shape before the
 capture block is placed in the notch.
 
-Utilization is the standard-cell area over the L-shaped core area less the
-macros. We size the outline so that the placed design sits at 50%, because
-placement adds about 6% of cell area (buffers behind the netlist's two tie
-cells, and for slew, load, fanout, long wires and setup) that the netlist does
-not hold.
+Utilization is the standard-cell area of the synthesized netlist, with every
+flip-flop counted as its scan twin, over the L-shaped core area less the
+macros. We size the outline so that this starts at 50% (:doc:`plan`, section
+"Outline"). The netlist after scan replacement then sits at 50.2% in the base
+and 55.4% in the second revision. Placement adds about 6% of cell area
+(buffers behind the netlist's two tie cells, and for slew, load, fanout, long
+wires and setup) that the netlist does not hold, which puts the placed base
+design at about 53.3%.
 
-==========================================  ==================  ==================
-figure                                      base                second revision
-==========================================  ==================  ==================
-die (um)                                    2528.64 x 1685.88   2528.64 x 1625.40
-notch (um)                                  842.88 x 563.22     842.88 x 563.22
-core margin in x and y (um)                 7.68, 7.56          7.68, 7.56
-L-shaped core (mm2)                         3.724               3.572
-macros (mm2)                                2.040               2.040
-free core (mm2)                             1.684               1.532
-cells after scan replacement (mm2)          0.798               0.798
-placed cells (mm2)                          0.846               0.845
-utilization of the placed design            50.3%               55.1%
-==========================================  ==================  ==================
+=================================================  ==================  ==================
+figure                                             base                second revision
+=================================================  ==================  ==================
+die (um)                                           2500.32 x 1666.98   2500.32 x 1606.50
+notch (um)                                         833.28 x 555.66     833.28 x 555.66
+core margin in x and y (um)                        7.68, 7.56          7.68, 7.56
+L-shaped core (mm2)                                3.6418              3.4915
+macros (mm2)                                       2.0402              2.0402
+free core (mm2)                                    1.6016              1.4513
+cells after scan replacement (mm2)                 0.8045              0.8045
+placed cells (mm2)                                 0.8529              not placed yet
+utilization of the netlist after scan replacement  50.2%               55.4%
+utilization of the placed design                   53.3%               not placed yet
+=================================================  ==================  ==================
+
+The second revision has not yet been placed on this outline.
 
 The die height is a whole number of rows (3.78 um) plus the margins, and the
 width a whole number of sites (0.48 um). ``flow/areas.py size`` gives the
@@ -69,12 +75,12 @@ instances, west to east                row     orient  pins face          x of t
 ``u_rec3`` ``u_buf0`` ``u_buf1``       upper   MX      record channel     7.68
 ``u_resp5`` ``u_buf2`` ``u_buf3``      lower   R0      south channel      7.68
 ``u_resp0`` to ``u_resp4``             south   MX      south channel      7.68
-``u_twiddle`` ``u_taper``              tables  R0      the engine below   1678.08
+``u_twiddle`` ``u_taper``              tables  R0      the engine below   1659.36
 =====================================  ======  ======  =================  ======================
 
 The north row is flush with the core's top edge and the south row with its
 bottom. The record channel takes 55% of the height that the two channels
-share, so it is 177.32 um high in the base and the south channel 145.08 um.
+share, so it is 166.92 um high in the base and the south channel 136.58 um.
 With the double row centred, the record channel's east end was the most
 congested part of the block after global routing (run record "Placement:
 wrapper registers at their macros"). The tables hang from the notch at the
@@ -85,13 +91,13 @@ row, nearest the engine, and the southeast corner stays free of macros.
 Second revision
 ---------------
 
-The second revision gives up a full-width strip of 60.48 um (16 rows, 4.0% of
+The second revision gives up a full-width strip of 60.48 um (16 rows, 4.1% of
 the block area) at the south edge, with the same netlist. Its die starts at
 y = 60.48 in the base's coordinates, so every kept object reads the same in
 both DEFs. The strip is an even number of rows, so that rows and rails keep
 their orientation. The south row moves north by the strip and the double row
-by half of it, which leaves the record channel 147.08 um high and the south
-channel 114.84 um. The north row, the tables, the notch and the ADC and west
+by half of it, which leaves the record channel 136.68 um high and the south
+channel 106.34 um. The north row, the tables, the notch and the ADC and west
 pins do not move, and the result pins keep their order and x positions. ``make compare-pins`` compares the two DEFs
 and fails on any difference.
 
@@ -134,8 +140,8 @@ buffers and responses      76         5,720            8     12,660       45%
 ``u_taper``                42         3,160            8     7,200        44%
 =========================  =========  ===============  ====  ===========  ============
 
-All cells together fill the strips to 46% to 56% after placement and to 55%
-to 85% after global routing. The record wrappers need two more rows because
+All cells together fill the strips to 46% to 58% after placement and to 52%
+to 68% after global routing. The record wrappers need two more rows because
 they also register the bit mask.
 
 Unit regions
@@ -162,8 +168,8 @@ and the repeaters of the channel. With the channel closed between the strips
 and the front end, global placement left such logic over the double row, and
 legalization carried it into the south channel.
 
-The column below the engine and the band of 102 um between the Jones and
-engine regions (42 um in the second revision) stay free, as do the south
+The column below the engine and the band of 91 um between the Jones and
+engine regions (30 um in the second revision) stay free, as do the south
 channel between its strips and the strip east of the taper table. Cell areas
 are those after scan replacement, before the placement's own cells, from
 ``flow/areas.py regions``:
@@ -187,16 +193,16 @@ u_resp3          0.005        0.013            38              0.013            
 u_resp4          0.005        0.013            38              0.013            38
 u_twiddle        0.005        0.013            38              0.013            38
 u_taper          0.003        0.007            39              0.007            39
-out_fifo         0.094        0.142            66              0.142            66
-front_end        0.338        0.470            72              0.432            78
-engine           0.158        0.243            65              0.243            65
-jones            0.118        0.189            62              0.189            62
-outside regions  0.005        0.431            1               0.317            2
-whole core       0.797        1.684            47.4            1.532            52.0
+out_fifo         0.100        0.132            75              0.132            75
+front_end        0.339        0.435            78              0.397            85
+engine           0.157        0.239            66              0.239            66
+jones            0.119        0.186            64              0.186            64
+outside regions  0.005        0.400            1               0.287            2
+whole core       0.805        1.602            50.2            1.451            55.4
 ===============  ===========  ===============  ==============  ===============  ==============
 
 The strips take about 0.09 mm2 of the record channel from the front end,
-which would leave it at 91% in the base and over 100% in the second
+which would leave it at 99% in the base and over 100% in the second
 revision. The front end therefore also reaches down the column past the
 tables, and the engine region is deeper and the Jones region shallower to
 make up for it.
@@ -227,10 +233,10 @@ revision removes.
 ==========  ======  ======  ===========================================================  ======================  =========
 group       edge    layer   ports, in order                                              centres (um)            pitch
 ==========  ======  ======  ===========================================================  ======================  =========
-ADC stream  notch   Metal3  ``clk_core`` ``rst_core_n`` ``s_adc_*``                      y 1315.44 to 1493.52    3.36
-register    west    Metal3  ``clk_reg`` ``rst_reg_n`` ``reg_*``                          y 1202.88 to 1333.92    1.68
-test        west    Metal3  ``scan_en`` ``test_mode`` ``scan_in`` ``scan_out``           y 418.32 to 475.44      3.36
-results     south   Metal2  ``m_res_*``                                                  x 2182.56 to 2443.68    3.84
+ADC stream  notch   Metal3  ``clk_core`` ``rst_core_n`` ``s_adc_*``                      y 1300.32 to 1478.40    3.36
+register    west    Metal3  ``clk_reg`` ``rst_reg_n`` ``reg_*``                          y 1205.40 to 1303.68    1.26
+test        west    Metal3  ``scan_en`` ``test_mode`` ``scan_in`` ``scan_out``           y 414.12 to 471.24      3.36
+results     south   Metal2  ``m_res_*``                                                  x 2168.64 to 2429.76    3.84
 ==========  ======  ======  ===========================================================  ======================  =========
 
 The supply pins are the TopMetal1 straps.
@@ -307,8 +313,9 @@ wrapper's strip. Each timing stage writes
 ``<stage>_units.rpt`` and ``<stage>_unit_paths.rpt``.
 
 ``make check-floorplan-base`` checks the placed DEF against these settings:
-the utilization (49% to 51%, base only), keep-outs, pins on their edges,
-macro places, orientations and facing, the eight chains with their balance
-and ends, and the layer settings. Its test builds a miniature layout that
+the utilization of the netlist after scan replacement (49% to 51%, or 54% to
+58% in the second revision), keep-outs, pins on their edges, macro places,
+orientations and facing, the eight chains with their balance and ends, and
+the layer settings. Its test builds a miniature layout that
 passes and fails it with one macro turned. ``make picture-base`` draws the
 placed design into ``runs/``.

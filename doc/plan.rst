@@ -628,6 +628,43 @@ answer word ``{err, rdata[31:0]}``, holds the core copy of ``CTRL`` and the
 configuration, the counters, and the bridge's table ports (``tw_*``, ``tp_*``
 with ``wen``, ``din``), which the top steers to the tables while ``idle``.
 
+Outline
+-------
+
+Utilization is the standard-cell area of the synthesized netlist, with every
+flip-flop counted as its scan twin, over the L-shaped core less the macros. The
+base outline is sized so that this starts at 50%:
+
+- cells after scan replacement: 0.8045 mm2 (47,861 cells at ``JONES_LANES`` = 2);
+- macros: 14 of 1024x32, one of 256x32 and one of 256x16, 2.0402 mm2 in all;
+- free core needed: 0.8045 / 0.50 = 1.609 mm2, so an L-shaped core of about
+  3.650 mm2;
+- the die is 1.5:1 with its northeast corner notched by a third of each side,
+  and the core stands 7.68 um (x) and 7.56 um (y) inside it. Its height is a
+  whole number of 3.78 um rows plus the margins, its width a whole number of
+  0.48 um sites, and the notch a whole number of both.
+
+Of the outlines on that grid, the one nearest 50% is 437 rows high. The second
+revision gives up a full-width south strip of 16 rows (60.48 um), an even number
+so that rows and rails keep their orientation. That is 4.1% of the block's area
+and takes the same netlist to 55.4%. ``flow/areas.py size`` repeats the
+search, and ``scripts/check_floorplan.py`` holds each placed revision to its
+band (49% to 51% for the base, 54% to 58% for the second revision).
+
+==================================  ====================  ====================
+figure                              base                  second revision
+==================================  ====================  ====================
+die, bounding box (um)              2500.32 x 1666.98     2500.32 x 1606.50
+notch (um)                          833.28 x 555.66       833.28 x 555.66
+die area, notch removed (mm2)       3.705                 3.554
+L-shaped core (mm2)                 3.6418                3.4915
+free core, macros removed (mm2)     1.6016                1.4513
+utilization                         50.2%                 55.4%
+==================================  ====================  ====================
+
+Placement adds about 6% of cell area in buffers and ties, so the placed design
+fills about 53% of the base's free core.
+
 Sign-off
 --------
 

@@ -1,9 +1,9 @@
 # BASE OUTLINE
 set revision       base
-set die_width      2528.64
-set die_height     1685.88
-set notch_width    842.88
-set notch_height   563.22
+set die_width      2500.32
+set die_height     1666.98
+set notch_width    833.28
+set notch_height   555.66
 set core_margin_x  7.68
 set core_margin_y  7.56
 

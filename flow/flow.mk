@@ -73,7 +73,7 @@ pnr-script:
 
 # CHECKS
 $(PNR_REVISIONS:%=check-floorplan-%): check-floorplan-%: $(PNR_PREFIX)%/6_detail_place.odb
-	python3 scripts/check_floorplan.py --revision $* $(PNR_PREFIX)$*/6_detail_place.def
+	python3 scripts/check_floorplan.py --revision $* --netlist $(PNR_NETLIST) $(PNR_PREFIX)$*/6_detail_place.def
 
 check-floorplan: check-floorplan-base check-floorplan-revb
 

@@ -4,3 +4,6 @@
 source [file join [file dirname [info script]] base.tcl]
 set revision       revb
 set strip_height   $revb_strip
+
+# the same cells in a smaller core
+set utilization_band {0.54 0.58}

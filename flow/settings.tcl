@@ -130,4 +130,7 @@ set place_density  0.60
 set max_wire_length 400.0      ;# um, the wires to the west macros' wrappers run a millimetre
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set utilization_target 0.50
-set utilization_band   {0.49 0.51}
+# A revision file, read before this one, can set a band of its own.
+if {![info exists utilization_band]} {
+  set utilization_band {0.49 0.51}
+}

@@ -10,6 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
 import layout_data as data  # noqa: E402
+import areas  # noqa: E402
 
 TOLERANCE = 0.0015             # um, below one database unit and a half
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -60,25 +61,44 @@ def wrapper_macro(wrapper, macros):
 
 # UTILIZATION
 
-def check_utilization(report, plan, layout, lef):
+def netlist_area(path, plan, lef):
+    cells = data.read_netlist_pins(path)
+    if not cells:
+        raise ValueError("no cell instances found")
+    try:
+        return sum(areas.cell_areas(cells, plan, lef).values())
+    except SystemExit as error:         # cell_areas exits on a master without LEF
+        raise ValueError(str(error).removeprefix("areas: ")) from None
+
+
+def check_utilization(report, plan, layout, lef, netlist):
+    name = "utilization of the L-shaped core"
     problems = []
     unplaced = [n for n, c in layout.components.items() if c["status"] not in ("PLACED", "FIXED", "FIRM")]
     if unplaced:
         problems.append(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
     unknown = sorted({c["master"] for c in layout.components.values() if c["master"] not in lef})
     if unknown:
-        problems.append("no LEF for " + ", ".join(unknown))
-    cells = sum(lef[c["master"]].area for c in layout.components.values()
-                if c["master"] in lef and lef[c["master"]].is_core)
+        problems.append("no LEF for " + ", ".join(unknown) + " in the DEF")
     room = plan.number("core_area") - plan.number("macro_area")
-    utilization = cells / room
+    placed = sum(lef[c["master"]].area for c in layout.components.values()
+                 if c["master"] in lef and lef[c["master"]].is_core)
     low, high = (float(v) for v in plan.items("utilization_band"))
-    figure = f"{100 * utilization:.2f} % ({cells / 1e6:.4f} mm2 of cells in {room / 1e6:.4f} mm2)"
-    if plan.revision == "base" and not low <= utilization <= high:
+
+    # The band holds for the synthesized cells, so the buffers and ties that
+    # placement adds are shown but not judged.
+    try:
+        cells = netlist_area(netlist, plan, lef)
+    except Exception as error:          # a netlist that cannot be read fails
+        problems.append(f"netlist {netlist}: {getattr(error, 'strerror', None) or error}")
+        report.result(name, problems, f"placed {100 * placed / room:.2f} %")
+        return
+    utilization = cells / room
+    figure = (f"{100 * utilization:.2f} % of the netlist after scan replacement "
+              f"({cells / 1e6:.4f} mm2 in {room / 1e6:.4f} mm2); placed {100 * placed / room:.2f} %")
+    if not low <= utilization <= high:
         problems.append(f"utilization {100 * utilization:.2f} % lies outside {100 * low:.0f}-{100 * high:.0f} %")
-    if plan.revision != "base":
-        figure += ", bound set for the base only"
-    report.result("utilization of the L-shaped core", problems, figure)
+    report.result(name, problems, figure)
 
 
 # KEEP-OUTS
@@ -358,10 +378,12 @@ def check_layers(report, plan, layout):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Checks a placed DEF of ova_rx against the floorplan settings of its revision. "
-                    "Exit status 0 only if every check passes; an input that cannot be read, or a "
-                    "check that cannot run, fails.")
+        description="Checks a placed DEF of ova_rx, and its synthesized netlist, against the floorplan "
+                    "settings of its revision. Exit status 0 only if every check passes; an input that "
+                    "cannot be read, or a check that cannot run, fails.")
     parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--netlist", required=True,
+                        help="synthesized gate netlist, whose cells set the utilization")
     parser.add_argument("--revision", default="base", help="flow/<revision>.tcl, or a path to a revision file")
     parser.add_argument("--settings", action="append", default=[],
                         help="further Tcl settings, read after the flow's own")
@@ -377,7 +399,7 @@ def main():
 
     print(f"floorplan check of {args.def_file}, revision {plan.revision}")
     report = Report()
-    checks = [lambda: check_utilization(report, plan, layout, lef),
+    checks = [lambda: check_utilization(report, plan, layout, lef, args.netlist),
               lambda: check_keepouts(report, plan, layout, lef),
               lambda: check_pins(report, plan, layout),
               lambda: check_macros(report, plan, layout, lef),

@@ -1,3 +1,4 @@
+import re
 import subprocess
 import sys
 import tempfile
@@ -12,6 +13,7 @@ import layout_data as data  # noqa: E402
 
 UNITS = 1000
 OUTPUTS = {"m_res_tvalid"} | {f"scan_out[{i}]" for i in range(8)}
+REVISIONS = {"base": CASE / "outline.tcl", "revb": CASE / "revb.tcl"}
 
 
 def dbu(value):
@@ -93,34 +95,130 @@ def mini_def(plan, lef, rotate=None):
         "END DESIGN", ""])
 
 
+def gate_netlist(counts):
+    """A flat netlist of (master, count) groups, every cell driving the next."""
+    body, net = [], "d"
+    for master, count in counts:
+        for _ in range(count):
+            out = f"n{len(body)}"
+            if master.startswith("sg13g2_dfrbp"):
+                body.append(f"  {master} r{len(body)}_reg (.CLK(clk_core), .RESET_B(rst_core_n), "
+                            f".D({net}), .Q({out}), .Q_N());")
+            else:
+                body.append(f"  {master} g{len(body)} (.A({net}), .X({out}));")
+            net = out
+    wires = [f"  wire n{index};" for index in range(len(body))]
+    return "\n".join([
+        "module ova_rx (clk_core, rst_core_n, d, q);",
+        "  input clk_core;", "  input rst_core_n;", "  input d;", "  output q;",
+        *wires, *body, f"  assign q = {net};", "endmodule", ""])
+
+
+def sized_netlist(plan, lef, utilization, flops=24):
+    """Flip-flops and buffers that, with the flip-flops as their scan twins,
+    fill the given share of the free core."""
+    room = plan.number("core_area") - plan.number("macro_area")
+    twin = lef[plan.pairs("scan_twins")["sg13g2_dfrbp_1"]]
+    buffers = int(round((utilization * room - flops * twin.area) / lef["sg13g2_buf_16"].area))
+    return gate_netlist([("sg13g2_dfrbp_1", flops), ("sg13g2_buf_16", buffers)])
+
+
 class CheckFloorplanTest(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
-        cls.plan = data.Plan(str(CASE / "outline.tcl"), extra=[str(CASE / "settings.tcl")])
+        cls.plans = {name: data.Plan(str(path), extra=[str(CASE / "settings.tcl")])
+                     for name, path in REVISIONS.items()}
+        cls.plan = cls.plans["base"]
         cls.lef = data.read_lef(data.kit_lefs())
+        cls.netlist = sized_netlist(cls.plan, cls.lef, 0.50)
 
-    def run_check(self, text):
+    def run_check(self, text, netlist, revision="base"):
+        """netlist None leaves the netlist file missing."""
         with tempfile.TemporaryDirectory() as folder:
             path = Path(folder) / "placed.def"
             path.write_text(text)
+            netlist_path = Path(folder) / "ova_rx.v"
+            if netlist is not None:
+                netlist_path.write_text(netlist)
             return subprocess.run(
-                [sys.executable, str(CHECK), str(path), "--revision", str(CASE / "outline.tcl"),
-                 "--settings", str(CASE / "settings.tcl")],
+                [sys.executable, str(CHECK), str(path), "--netlist", str(netlist_path),
+                 "--revision", str(REVISIONS[revision]), "--settings", str(CASE / "settings.tcl")],
                 capture_output=True, text=True, timeout=120)
 
+    def utilization(self, result):
+        match = re.search(r"^(pass|FAIL)  utilization of the L-shaped core: (.*)$", result.stdout, re.M)
+        self.assertIsNotNone(match, result.stdout + result.stderr)
+        return match.group(1), match.group(2)
+
     def test_plan_kept(self):
-        result = self.run_check(mini_def(self.plan, self.lef))
+        result = self.run_check(mini_def(self.plan, self.lef), self.netlist)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("FLOORPLAN CHECK PASSED", result.stdout)
+        verdict, figure = self.utilization(result)
+        self.assertEqual(verdict, "pass")
+        self.assertRegex(figure, r"^50\.0\d % of the netlist after scan replacement "
+                                 r"\(0\.\d{4} mm2 in 0\.3058 mm2\); placed 50\.\d\d %$")
+
+    def test_second_revision_kept(self):
+        plan = self.plans["revb"]
+        result = self.run_check(mini_def(plan, self.lef), sized_netlist(plan, self.lef, 0.56), "revb")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("revision mini_revb", result.stdout)
+        self.assertTrue(self.utilization(result)[1].startswith("56.0"), result.stdout)
+
+    def test_cell_area_outside_band(self):
+        cases = [("base", 0.45, "49-51"), ("base", 0.55, "49-51"),
+                 ("revb", 0.50, "54-58"), ("revb", 0.61, "54-58")]
+        for revision, share, band in cases:
+            with self.subTest(revision=revision, share=share):
+                plan = self.plans[revision]
+                result = self.run_check(mini_def(plan, self.lef), sized_netlist(plan, self.lef, share), revision)
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+                self.assertEqual(self.utilization(result)[0], "FAIL", result.stdout)
+                self.assertIn(f"{100 * share:.2f} % lies outside {band} %", result.stdout)
+                self.assertIn("FLOORPLAN CHECK FAILED (1)", result.stdout)
+
+    def test_flip_flops_counted_as_scan_twins(self):
+        # half the free core in plain flip-flops, about two thirds once they are swapped
+        room = self.plan.number("core_area") - self.plan.number("macro_area")
+        count = int(round(0.50 * room / self.lef["sg13g2_dfrbp_1"].area))
+        result = self.run_check(mini_def(self.plan, self.lef), gate_netlist([("sg13g2_dfrbp_1", count)]))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"utilization 6\d\.\d\d % lies outside 49-51 %")
+
+    def test_missing_netlist(self):
+        result = self.run_check(mini_def(self.plan, self.lef), None)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertEqual(self.utilization(result)[0], "FAIL", result.stdout)
+        self.assertIn("No such file or directory", result.stdout)
+        self.assertIn("pass  keep-outs around macros and the notch", result.stdout)
+
+    def test_netlist_without_cells(self):
+        result = self.run_check(mini_def(self.plan, self.lef), "module ova_rx (d);\n  input d;\nendmodule\n")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertEqual(self.utilization(result)[0], "FAIL", result.stdout)
+        self.assertIn("no cell instances found", result.stdout)
+
+    def test_master_without_lef(self):
+        netlist = self.netlist.replace("sg13g2_buf_16 g30 ", "sg13g2_buf_99 g30 ")
+        self.assertNotEqual(netlist, self.netlist)
+        result = self.run_check(mini_def(self.plan, self.lef), netlist)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertEqual(self.utilization(result)[0], "FAIL", result.stdout)
+        self.assertIn("no LEF for sg13g2_buf_99", result.stdout)
+
+    def test_bands_of_the_revisions(self):
+        self.assertEqual(data.Plan("base").items("utilization_band"), ("0.49", "0.51"))
+        self.assertEqual(data.Plan("revb").items("utilization_band"), ("0.54", "0.58"))
 
     def test_rotated_macro(self):
-        result = self.run_check(mini_def(self.plan, self.lef, rotate="u_rec3"))
+        result = self.run_check(mini_def(self.plan, self.lef, rotate="u_rec3"), self.netlist)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("u_rec3.u_macro: orientation E, planned FS", result.stdout)
         self.assertIn("FAIL  macro places and orientations", result.stdout)
 
     def test_unreadable_def(self):
-        result = self.run_check("VERSION 5.8 ;\n")
+        result = self.run_check("VERSION 5.8 ;\n", self.netlist)
         self.assertEqual(result.returncode, 1)
         self.assertIn("FAIL  reading the inputs", result.stdout)
 
