@@ -6,19 +6,24 @@ set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "10_finis
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "11_eco"}]
 
 load_corners $eco_from
+set_mode func
 load_tree_constraints
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
-# The sign-off extraction's slow corner has 12% more capacitance than the
-# flow's rules, which left 303 slew misses after the first ECO. When the
-# sign-off command's parasitics are at hand, the repairs work on those.
+# The repairs work on the routed wires: the flow's own extraction, or the
+# sign-off command's parasitics of the stage before when they are at hand.
+# The first ECO read its extraction without handing it to the timer, so it
+# repaired wire-less nets and left 303 slew misses for sign-off to find.
 if {[info exists ::env(SIGNOFF_SPEF_DIR)] && $::env(SIGNOFF_SPEF_DIR) ne ""} {
-  read_spef -corner slow $::env(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
-  read_spef -corner fast $::env(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
+  set spef $::env(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
 } else {
-  extract_parasitics -ext_model_file $rc_rules
+  set spef [extract_for_timing ${eco_from}_for_$eco_to]
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
 report_stage ${eco_to}_before
+add_shift_mode $spef
 
 # Cells as they stand, to find the nets that the edits touch
 set before {}
@@ -31,14 +36,12 @@ foreach inst [[block] getInsts] {
 # resized or moved cells are routed again, and every other wire stays.
 remove_fillers
 global_route -start_incremental
-# Every switching port gets its own buffer, as the sign-off rules ask
-buffer_ports -inputs -outputs
-repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Slew and load only: the length rule of the placement stages split 1,492
+# routed nets into chains of up to 40 buffers on detours.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+
 place_ties_at_pins
 settle_into_regions
 detailed_placement
@@ -73,5 +76,11 @@ check_placement -verbose
 save_stage $eco_to
 write_verilog -remove_cells $fill_cells $build_dir/$eco_to.v
 
-extract_parasitics -ext_model_file $rc_rules
+set spef [extract_for_timing $eco_to]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+read_spef -name extracted $spef
 report_stage $eco_to
+puts [format "shift mode: setup %.3f ns, hold %.3f ns" \
+  [worst_slack -max -scene shift_slow] [worst_slack -min -scene shift_fast]]

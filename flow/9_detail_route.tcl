@@ -16,5 +16,8 @@ check_antennas -report_file $build_dir/reports/9_antennas.rpt
 save_stage 9_detail_route
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $rc_rules
+set spef [extract_for_timing 9_detail_route]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 report_stage 9_detail_route

@@ -82,6 +82,39 @@ proc place_ties_at_pins {} {
     $moved [expr {$moved ? $distance / $moved : 0}]]
 }
 
+# EXTRACTION
+# The extraction does not reach the timer by itself: until its SPEF is read
+# back, timing and repairs see the routed nets without wires. The sign-off
+# command extracts once with the kit's rules and times every corner on
+# that, so both corners read the same file here too.
+proc extract_for_timing {name} {
+  global build_dir rc_rules
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $build_dir/$name.spef
+  return $build_dir/$name.spef
+}
+
+# SHIFT MODE
+# Scan shift times the crossings between the two clocks as paths of one
+# 50 ns clock, and those missed hold by up to 44 ps at sign-off. The shift
+# constraints join as a second mode, with a scene at each corner, so that
+# the ECO's repairs cover both modes.
+proc add_shift_mode {spef} {
+  global cell_lib_slow cell_lib_fast sram_dir sram_masters sram_corner sdc_file
+  read_spef -name extracted $spef
+  read_sdc -mode shift [string map {_func.sdc _shift.sdc} $sdc_file]
+  foreach corner {slow fast} {
+    set libraries [expr {$corner eq "slow" ? $cell_lib_slow : $cell_lib_fast}]
+    foreach master $sram_masters {
+      lappend libraries $sram_dir/lib/${master}_$sram_corner($corner).lib
+    }
+    define_scene shift_$corner -mode shift -liberty $libraries -spef extracted
+  }
+  set_propagated_clock [all_clocks]
+  puts [format "shift mode: setup %.3f ns, hold %.3f ns" \
+    [worst_slack -max -scene shift_slow] [worst_slack -min -scene shift_fast]]
+}
+
 # REPORTS
 proc report_stage {stage} {
   global build_dir

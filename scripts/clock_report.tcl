@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 
 load_corners $::env(CHECK_STAGE)
 load_tree_constraints
-extract_parasitics -ext_model_file $rc_rules
+set build_dir [file dirname $::env(CLOCK_REPORT)]
+set spef [extract_for_timing clock_report]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 
 # PORT REGISTERS
 # The registers that the data ports of each interface reach in one step

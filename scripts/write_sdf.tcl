@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 
 load_corners $::env(CHECK_STAGE)
 load_tree_constraints
-extract_parasitics -ext_model_file $rc_rules
+set build_dir [file dirname $::env(SDF_FILE)]
+set spef [extract_for_timing final]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 
 # The fast corner, because a shift race through the clock tree shows there first
 write_sdf -scene fast -divider . $::env(SDF_FILE)
