@@ -1,13 +1,16 @@
 # ROUTING STAGES
-# Base outline only. Each stage reads the one before from build/pnr_base/.
+# ROUTE_REV names the revision (base or revb). Each stage reads the one
+# before from $(PNR_PREFIX)$(ROUTE_REV)/.
+ROUTE_REV         ?= base
 ROUTE_THREADS     ?= 8
 ROUTE_ITERATIONS  ?= 64
 GLOBAL_ROUTE_ARGS ?=
 SIGNOFF_SPEF_DIR  ?=
-FINAL_STAGE       ?= 10_finish
-ROUTE_BUILD       := $(PNR_PREFIX)base
+FINAL_STAGE       ?= 11_eco
+ROUTE_BUILD       := $(PNR_PREFIX)$(ROUTE_REV)
 PNR_TOOL_HOOKS    ?= tools/pnr_backend.tcl
-ROUTE_SETTINGS    := flow/backend.tcl flow/common.tcl flow/settings.tcl flow/geometry.tcl flow/base.tcl \
+ROUTE_SETTINGS    := flow/backend.tcl flow/common.tcl flow/settings.tcl flow/geometry.tcl flow/base.tcl flow/$(ROUTE_REV).tcl \
+                     constraints/$(TOP)_shift.sdc \
                      $(PNR_TOOL_HOOKS)
 PYTHON_EXE        ?= python3
 
@@ -23,14 +26,15 @@ GDS_ARGS     := --map $(PLATFORM_DIR)/sg13g2.map \
                 --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                 $(SRAMS:%=--gds $(KIT_DIR)/sg13g2_sram/gds/%.gds)
 
-.PHONY: route-base eco-base gds-base scan-shift-base reset-x-base clock-report-base backend-checks
+.PHONY: route eco gds scan-shift reset-x clock-report backend-checks \
+        $(foreach r,$(PNR_REVISIONS),route-$(r) eco-$(r) backend-checks-$(r))
 
-.PRECIOUS: $(ROUTE_BUILD)/%.odb
+.PRECIOUS: $(ROUTE_BUILD)/%.odb $(ROUTE_BUILD)/%.sha
 
 # $(1) stage script, $(2) more environment, $(3) log name if not the script's
 define route_stage
 	@mkdir -p $(ROUTE_BUILD)/logs $(ROUTE_BUILD)/reports
-	PNR_REV=base PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
+	PNR_REV=$(ROUTE_REV) PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
 	PNR_SDC=$(PNR_SDC) PNR_TOOL_HOOKS=$(PNR_TOOL_HOOKS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SIGNOFF_SPEF_DIR="$(SIGNOFF_SPEF_DIR)" $(2) \
 	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(1).tcl \
@@ -38,28 +42,34 @@ define route_stage
 	@grep -h "^stage " $(ROUTE_BUILD)/logs/$(or $(3),$(1)).log || true
 endef
 
-$(ROUTE_BUILD)/7_cts.odb: $(ROUTE_BUILD)/6_detail_place.odb flow/7_cts.tcl $(ROUTE_SETTINGS) $(PNR_SDC)
-	$(call route_stage,7_cts)
+# Each stage has a content stamp over its script, the settings, the SDC,
+# the options that reach it and the checkpoint before it, as the placement
+# stages do.
+ROUTE_WORDS = "$(PNR_VERSION)" "$(ROUTE_ITERATIONS)" "$(GLOBAL_ROUTE_ARGS)" "$(SIGNOFF_SPEF_DIR)"
 
-$(ROUTE_BUILD)/8_global_route.odb: $(ROUTE_BUILD)/7_cts.odb flow/8_global_route.tcl $(ROUTE_SETTINGS)
-	$(call route_stage,8_global_route)
+# $(1) stage, $(2) script, $(3) the stage before, $(4) more environment
+define route_stage_rules
+$(ROUTE_BUILD)/$(1).sha: $(ROUTE_BUILD)/$(3).odb FORCE
+	@python3 scripts/stamp.py $$@ flow/$(2).tcl $(ROUTE_SETTINGS) $(PNR_SDC) $(ROUTE_BUILD)/$(3).odb \
+	    $$(wildcard $$(SIGNOFF_SPEF_DIR:%=%/*.spef)) -- $$(ROUTE_WORDS) "$(4)"
 
-$(ROUTE_BUILD)/9_detail_route.odb: $(ROUTE_BUILD)/8_global_route.odb flow/9_detail_route.tcl $(ROUTE_SETTINGS)
-	$(call route_stage,9_detail_route)
+$(ROUTE_BUILD)/$(1).odb: $(ROUTE_BUILD)/$(1).sha
+	@rm -f $(ROUTE_BUILD)/$(1).odb
+	$$(call route_stage,$(2),$(4),$(1))
+endef
 
-$(ROUTE_BUILD)/10_finish.odb: $(ROUTE_BUILD)/9_detail_route.odb flow/10_finish.tcl $(ROUTE_SETTINGS)
-	$(call route_stage,10_finish)
-
-$(ROUTE_BUILD)/11_eco.odb: $(ROUTE_BUILD)/10_finish.odb flow/11_eco.tcl $(ROUTE_SETTINGS)
-	$(call route_stage,11_eco)
-
+$(eval $(call route_stage_rules,7_cts,7_cts,6_detail_place,))
+$(eval $(call route_stage_rules,8_global_route,8_global_route,7_cts,))
+$(eval $(call route_stage_rules,9_detail_route,9_detail_route,8_global_route,))
+$(eval $(call route_stage_rules,10_finish,10_finish,9_detail_route,))
+$(eval $(call route_stage_rules,11_eco,11_eco,10_finish,))
 # A second round on the sign-off command's parasitics of the first
-$(ROUTE_BUILD)/12_eco.odb: $(ROUTE_BUILD)/11_eco.odb flow/11_eco.tcl $(ROUTE_SETTINGS)
-	$(call route_stage,11_eco,ECO_FROM=11_eco ECO_TO=12_eco,12_eco)
+$(eval $(call route_stage_rules,12_eco,11_eco,11_eco,ECO_FROM=11_eco ECO_TO=12_eco))
 
 # FINAL FILES
-# The sign-off configuration names final.def and final.gds. They are copies
-# of the last stage, 10_finish, or 11_eco once an ECO is part of the flow.
+# The sign-off configuration names final.def and final.gds, copies of the
+# last stage: the ECO round on the flow's extraction, or a second round
+# on the sign-off command's parasitics (FINAL_STAGE=12_eco).
 $(ROUTE_BUILD)/final.def: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 	cp $(ROUTE_BUILD)/$(FINAL_STAGE).def $@
 	cp $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(ROUTE_BUILD)/final.odb
@@ -70,17 +80,22 @@ $(ROUTE_BUILD)/final.gds: $(ROUTE_BUILD)/final.def flow/gds.py
 	    > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	@tail -1 $(ROUTE_BUILD)/logs/gds.log
 
-route-base: $(ROUTE_BUILD)/final.gds
-eco-base:
-	$(MAKE) FINAL_STAGE=11_eco $(ROUTE_BUILD)/final.gds
-gds-base: $(ROUTE_BUILD)/final.gds
+route: $(ROUTE_BUILD)/final.gds
+eco: $(ROUTE_BUILD)/final.gds
+gds: $(ROUTE_BUILD)/final.gds
+
+# The same for a named revision
+$(PNR_REVISIONS:%=route-%): route-%:
+	$(MAKE) ROUTE_REV=$* route
+$(PNR_REVISIONS:%=eco-%): eco-%:
+	$(MAKE) ROUTE_REV=$* eco
 
 # BACKEND CHECKS
 # Each runs on the final netlist or database and fails on what it finds. The
 # simulations take the fast corner's delays, and the cells' timing checks
 # stay off, because the kit's scan flip-flop checks D while SCE selects SCD.
-CHECK_BUILD := build/backend_checks
-CHECK_ENV    = PNR_REV=base PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
+CHECK_BUILD := build/backend_checks_$(ROUTE_REV)
+CHECK_ENV    = PNR_REV=$(ROUTE_REV) PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
                PNR_SDC=$(PNR_SDC) PNR_TOOL_HOOKS=$(PNR_TOOL_HOOKS) CHECK_STAGE=final
 CELL_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -96,22 +111,45 @@ $(CHECK_BUILD)/final.sdf: $(ROUTE_BUILD)/final.def scripts/write_sdf.tcl
 	$(CHECK_ENV) SDF_FILE=$@ $(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/write_sdf.tcl \
 	    > $(CHECK_BUILD)/write_sdf.log 2>&1 || { tail -20 $(CHECK_BUILD)/write_sdf.log; exit 1; }
 
-scan-shift-base: $(CHECK_BUILD)/netlist.f $(CHECK_BUILD)/final.sdf scripts/scan_shift_tb.sv scripts/scan_lengths.py
+scan-shift: $(CHECK_BUILD)/netlist.f $(CHECK_BUILD)/final.sdf scripts/scan_shift_tb.sv scripts/scan_lengths.py
 	python3 scripts/scan_lengths.py $(ROUTE_BUILD)/reports/scan_chains.rpt > $(CHECK_BUILD)/scan_lengths.txt
 	cd $(CHECK_BUILD) && $(GATE_SIM) $(CURDIR)/scripts/scan_shift_tb.sv --top scan_shift_tb --seed 1 \
 	    +sdf=final.sdf $$(cat scan_lengths.txt) > scan_shift.log 2>&1 || { tail -20 scan_shift.log; exit 1; }
 	@grep -h "^scan shift" $(CHECK_BUILD)/scan_shift.log
 
-reset-x-base: $(CHECK_BUILD)/netlist.f $(CHECK_BUILD)/final.sdf scripts/reset_x_tb.sv
+reset-x: $(CHECK_BUILD)/netlist.f $(CHECK_BUILD)/final.sdf scripts/reset_x_tb.sv
 	cd $(CHECK_BUILD) && $(GATE_SIM) $(CURDIR)/scripts/reset_x_tb.sv --top reset_x_tb --seed 1 \
 	    +sdf=final.sdf > reset_x.log 2>&1 || { tail -20 reset_x.log; exit 1; }
 	@grep -h "^reset" $(CHECK_BUILD)/reset_x.log
 
-clock-report-base: $(ROUTE_BUILD)/final.def scripts/clock_report.tcl
+clock-report: $(ROUTE_BUILD)/final.def scripts/clock_report.tcl
 	@mkdir -p $(CHECK_BUILD)
 	$(CHECK_ENV) CLOCK_REPORT=$(CHECK_BUILD)/clock_report.txt \
 	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/clock_report.tcl \
 	    > $(CHECK_BUILD)/clock_report.log 2>&1 || { tail -20 $(CHECK_BUILD)/clock_report.log; exit 1; }
 	@cat $(CHECK_BUILD)/clock_report.txt
 
-backend-checks: scan-shift-base reset-x-base clock-report-base
+backend-checks: scan-shift reset-x clock-report
+$(PNR_REVISIONS:%=backend-checks-%): backend-checks-%:
+	$(MAKE) ROUTE_REV=$* backend-checks
+
+# SIGN-OFF
+# Every level from the sources to the GDS of ROUTE_REV, the project's own
+# checks of the layout, then the sign-off command in full. RECORD=1 renews
+# runs/signoff.csv.
+SIGNOFF_CONFIG = signoff/$(TOP)$(if $(filter-out base,$(ROUTE_REV)),_$(ROUTE_REV)).toml
+SIGNOFF_OUT   ?= build/signoff_$(ROUTE_REV)
+SIGNOFF_JOBS  ?= 8
+
+.PHONY: signoff layout-checks $(PNR_REVISIONS:%=signoff-%)
+
+layout-checks: $(ROUTE_BUILD)/final.gds
+	python3 scripts/check_floorplan.py --revision $(ROUTE_REV) --netlist $(PNR_NETLIST) $(ROUTE_BUILD)/6_detail_place.def
+	$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins)
+	$(MAKE) backend-checks
+
+signoff: layout-checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+
+$(PNR_REVISIONS:%=signoff-%): signoff-%:
+	$(MAKE) ROUTE_REV=$* signoff

@@ -2,10 +2,14 @@ include = "signoff/ova_rx.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout judged; -D layout=... names a trial's copy
+[vars]
+layout = "build/pnr_base/final"
+
 [files]
 synth = "build/synth/ova_rx.v"
-def = "build/pnr_base/final.def"
-gds = "build/pnr_base/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]
