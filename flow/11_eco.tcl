@@ -38,7 +38,7 @@ remove_fillers
 global_route -start_incremental
 # Slew and load only: the length rule of the placement stages split 1,492
 # routed nets into chains of up to 40 buffers on detours.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design_rules -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 

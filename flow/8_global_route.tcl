@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 load_corners 7_cts
+set_mode func
 load_tree_constraints
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
@@ -28,7 +29,7 @@ report_stage 8_global_route_before_repair
 # 3,429 nets, on straight lines that the macros then forced round, and
 # took setup from +0.75 to -10.6 ns.
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design_rules -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]

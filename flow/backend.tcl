@@ -94,6 +94,18 @@ proc extract_for_timing {name} {
   return $build_dir/$name.spef
 }
 
+# DESIGN RULES ON THE TEST NETS
+# Under case analysis the scan_en and test_mode trees carry no slew, so the
+# repairs passed over them, while sign-off found a scan_en branch at 2.6 ns
+# against 2.507. The functional mode frees both ports for the repair.
+proc repair_design_rules {args} {
+  set ports [get_ports {scan_en test_mode}]
+  set_mode func
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
+}
+
 # SHIFT MODE
 # Scan shift times the crossings between the two clocks as paths of one
 # 50 ns clock, and those missed hold by up to 44 ps at sign-off. The shift

@@ -11,15 +11,11 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 # repair leaves the pins unswapped.
 estimate_parasitics -placement
 # Every switching port gets a buffer of its own, as the sign-off rules ask.
-# Timing repair removed two of them in a trial, so they are kept from it.
-set cells_before {}
-foreach inst [[block] getInsts] {
-  dict set cells_before [$inst getName] 1
-}
+# The command passes over a port that an earlier repair buffered, and timing
+# repair later removed that buffer (m_res_tready), so each port's buffer is
+# checked, added where missing and kept from later repair.
 buffer_ports -inputs -outputs
-
-# The command passed over m_res_tready, so every port is checked and the
-# ones left bare get their buffer here.
+set port_buffers 0
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_reg}} { continue }
@@ -30,13 +26,8 @@ foreach bterm [[block] getBTerms] {
     insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -buffer_name port_buffer -net_name port_net
     puts "port [$bterm getName]: buffer added"
   }
-}
-set port_buffers 0
-foreach inst [[block] getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr port_buffers
-  }
+  [[lindex [[$bterm getNet] getITerms] 0] getInst] setDoNotTouch 1
+  incr port_buffers
 }
 puts "port buffers: $port_buffers kept from timing repair"
 repair_design -max_wire_length $max_wire_length
