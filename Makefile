@@ -59,3 +59,4 @@ ci:
 
 FORCE:
 include flow/backend.mk
+include flow/views.mk

@@ -135,7 +135,8 @@ $(PNR_REVISIONS:%=backend-checks-%): backend-checks-%:
 
 # SIGN-OFF
 # Every level from the sources to the GDS of ROUTE_REV, the project's own
-# checks of the layout, then the sign-off command in full. RECORD=1 renews
+# checks of the layout and the hand-off views, then the sign-off command in
+# full. RECORD=1 renews
 # runs/signoff.csv.
 SIGNOFF_CONFIG = signoff/$(TOP)$(if $(filter-out base,$(ROUTE_REV)),_$(ROUTE_REV)).toml
 SIGNOFF_OUT   ?= build/signoff_$(ROUTE_REV)
@@ -147,6 +148,7 @@ layout-checks: $(ROUTE_BUILD)/final.gds
 	python3 scripts/check_floorplan.py --revision $(ROUTE_REV) --netlist $(PNR_NETLIST) $(ROUTE_BUILD)/6_detail_place.def
 	$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins)
 	$(MAKE) backend-checks
+	$(MAKE) check-views
 
 signoff: layout-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
