@@ -36,8 +36,9 @@ macros. We size the outline so that this starts at 50% (:doc:`plan`, section
 "Outline"). The netlist after scan replacement then sits at 50.2% in the base
 and 55.4% in the second revision. Placement adds about 6% of cell area
 (buffers behind the netlist's two tie cells, and for slew, load, fanout, long
-wires and setup) that the netlist does not hold, which puts the placed base
-design at about 53.3%.
+wires and setup) that the netlist does not hold, which puts the placed
+design at 53.3% in the base and 58.8% in the second revision (placements
+of commit 3f4f0e8, ``runs/route_4.rst``).
 
 =================================================  ==================  ==================
 figure                                             base                second revision
@@ -49,12 +50,10 @@ L-shaped core (mm2)                                3.6418              3.4915
 macros (mm2)                                       2.0402              2.0402
 free core (mm2)                                    1.6016              1.4513
 cells after scan replacement (mm2)                 0.8045              0.8045
-placed cells (mm2)                                 0.8529              not placed yet
+placed cells (mm2)                                 0.8534              0.8534
 utilization of the netlist after scan replacement  50.2%               55.4%
-utilization of the placed design                   53.3%               not placed yet
+utilization of the placed design                   53.3%               58.8%
 =================================================  ==================  ==================
-
-The second revision has not yet been placed on this outline.
 
 The die height is a whole number of rows (3.78 um) plus the margins, and the
 width a whole number of sites (0.48 um). ``flow/areas.py size`` gives the
