@@ -8,7 +8,7 @@ tables sit under the notch. Each SRAM wrapper's registers stand in a strip of
 rows directly in front of its macro's pins. The logic fills the record channel,
 the column west of the notch and the area under the tables, which is where the
 ADC stream enters and where the results leave. Figures are for the base
-outline unless a column says otherwise, and for the netlist of 47,861 cells.
+outline unless a column says otherwise, and for the netlist of 48,325 standard cells.
 
 Outline
 -------

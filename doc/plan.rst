@@ -635,7 +635,8 @@ Utilization is the standard-cell area of the synthesized netlist, with every
 flip-flop counted as its scan twin, over the L-shaped core less the macros. The
 base outline is sized so that this starts at 50%:
 
-- cells after scan replacement: 0.8045 mm2 (47,861 cells at ``JONES_LANES`` = 2);
+- cells after scan replacement: 0.8045 mm2 (48,325 standard cells at
+  ``JONES_LANES`` = 2, in the netlist of commit 098ce37);
 - macros: 14 of 1024x32, one of 256x32 and one of 256x16, 2.0402 mm2 in all;
 - free core needed: 0.8045 / 0.50 = 1.609 mm2, so an L-shaped core of about
   3.650 mm2;
@@ -655,6 +656,7 @@ band (49% to 51% for the base, 54% to 58% for the second revision).
 figure                              base                  second revision
 ==================================  ====================  ====================
 die, bounding box (um)              2500.32 x 1666.98     2500.32 x 1606.50
+bounding box area (mm2)             4.168                 4.017
 notch (um)                          833.28 x 555.66       833.28 x 555.66
 die area, notch removed (mm2)       3.705                 3.554
 L-shaped core (mm2)                 3.6418                3.4915
