@@ -675,5 +675,9 @@ command's timing, read on the flat layout with extracted parasitics, is the
 flat timing of the whole block. No separate flat analysis across a hierarchy
 is needed. Our own scripts cover what the command does not measure: the scan
 shift simulation through every chain, the four-state simulation after reset,
-the L-shaped utilization and pin sides (``scripts/check_floorplan.py``) and
-the kept pins of the second revision (``scripts/compare_pins.py``).
+the L-shaped utilization and pin sides (``scripts/check_floorplan.py``),
+the kept pins of the second revision (``scripts/compare_pins.py``), the clock
+arrival at the port registers (``scripts/clock_report.tcl``) and the hand-off
+views against the routed layout (``scripts/check_views.py``). ``make
+signoff-base`` and ``make signoff-revb`` run all of them and then the command
+in full, from the sources to the GDS of each revision.
