@@ -109,22 +109,22 @@ unused register addresses read zero and ignore writes, without an error.
 Registers
 ~~~~~~~~~
 
-=========  ================  ======  =========  ==============================================
-address    name              access  reset      function
-=========  ================  ======  =========  ==============================================
-``0x000``  ``CTRL``          rw      0          bit 0 ``RUN``: spans may start
-``0x001``  ``STATUS``        r/w1c   see below  bit 0 ``IDLE``, bit 1 ``ACCESS_ERR`` (sticky, write 1 to clear), bit 2 ``CORE_RESET``
-``0x002``  ``GRID_STEP``     rw      0x0000_8000  grid step, 16.16 turns
-``0x003``  ``GRID_START``    rw      0x0001_0000  first grid value after a first word, 16.16 turns
-``0x004``  ``GATE_START``    rw      0          bits 10:0, first time index of the gate
-``0x005``  ``GATE_WIDTH``    rw      2048       bits 11:0, gate width in points (0 to 2048)
-``0x006``  ``TAPER_LEN``     rw      0          bits 8:0, taper length (0 to 256)
-``0x010``  ``DROPPED``       r       0          dropped ADC words
-``0x011``  ``OVERRUNS``      r       0          lost grid points
-``0x012``  ``SKIPPED``       r       0          skipped sweeps
-``0x013``  ``ABANDONED``     r       0          abandoned spans
-``0x014``  ``SPANS``         r       0          completed spans
-=========  ================  ======  =========  ==============================================
+=========  ==============  ======  ===========  =====================================================================================
+address    name            access  reset        function
+=========  ==============  ======  ===========  =====================================================================================
+``0x000``  ``CTRL``        rw      0            bit 0 ``RUN``: spans may start
+``0x001``  ``STATUS``      r/w1c   see below    bit 0 ``IDLE``, bit 1 ``ACCESS_ERR`` (sticky, write 1 to clear), bit 2 ``CORE_RESET``
+``0x002``  ``GRID_STEP``   rw      0x0000_8000  grid step, 16.16 turns
+``0x003``  ``GRID_START``  rw      0x0001_0000  first grid value after a first word, 16.16 turns
+``0x004``  ``GATE_START``  rw      0            bits 10:0, first time index of the gate
+``0x005``  ``GATE_WIDTH``  rw      2048         bits 11:0, gate width in points (0 to 2048)
+``0x006``  ``TAPER_LEN``   rw      0            bits 8:0, taper length (0 to 256)
+``0x010``  ``DROPPED``     r       0            dropped ADC words
+``0x011``  ``OVERRUNS``    r       0            lost grid points
+``0x012``  ``SKIPPED``     r       0            skipped sweeps
+``0x013``  ``ABANDONED``   r       0            abandoned spans
+``0x014``  ``SPANS``       r       0            completed spans
+=========  ==============  ======  ===========  =====================================================================================
 
 - ``GRID_START`` must be at least one turn (0x0001_0000). The first word
   keeps only its wrapped phase, below one turn, so a smaller start can lie
@@ -139,12 +139,12 @@ address    name              access  reset      function
 Tables
 ~~~~~~
 
-=====================  ==========  ================================================
-address                bits        contents
-=====================  ==========  ================================================
-``0x100 + i``          15:0        taper weight ``i`` (unsigned, 32768 = 1.0)
-``0x200 + i``          15:0, 31:16 twiddle ``k = i + 1``: cos, sin (signed, 2**15 scale)
-=====================  ==========  ================================================
+=============  =================================================================  ==========================================
+address        bits                                                               contents
+=============  =================================================================  ==========================================
+``0x100 + i``  15:0                                                               taper weight ``i`` (unsigned, 32768 = 1.0)
+``0x200 + i``  15:0, 31:16 twiddle ``k = i + 1``: cos, sin (signed, 2**15 scale)
+=============  =================================================================  ==========================================
 
 Accesses that can meet
 ----------------------

@@ -345,7 +345,7 @@ Stage routing:
 =============  ===================  =====================
 stage          reads                writes
 =============  ===================  =====================
-forward 1      record              set B
+forward 1      record               set B
 forward 2..11  B, A alternately     A, B alternately
 gate           B                    A
 inverse 1..11  A, B alternately     B, A alternately
@@ -454,14 +454,14 @@ Products (40 real products a point, all exact):
 
 Result words. Each point sends four 64-bit words in this order:
 
-=====  ===========  ================  =================  ===================
-index  bits 27:0    bits 55:28        base exponent      value
-=====  ===========  ================  =================  ===================
-0      ``T``        point index ``f`` ``2 Emax``         ``T``
-1      ``P.re``     ``P.im``          ``4 Emax + nD + nD'``  ``P``
-2      ``trM.re``   ``trM.im``        ``2 Emax``         ``trM``
-3      ``detM.re``  ``detM.im``       ``4 Emax + nD + nD'``  ``detM``
-=====  ===========  ================  =================  ===================
+=====  ===========  =================  =========================  ==========
+index  bits 27:0    bits 55:28         base exponent              value
+=====  ===========  =================  =========================  ==========
+0      ``T``        point index ``f``  ``2 Emax``                 ``T``
+1      ``P.re``     ``P.im``           ``4 Emax + nD + nD'``      ``P``
+2      ``trM.re``   ``trM.im``         ``2 Emax``                 ``trM``
+3      ``detM.re``  ``detM.im``        ``4 Emax + nD + nD'``      ``detM``
+=====  ===========  =================  =========================  ==========
 
 Bits 63:56 carry the exponent ``base + n``, where ``n`` is the least
 ``n >= 0`` that brings both mantissas (``v >>> n``) into the 28-bit signed
@@ -619,7 +619,7 @@ ownership selects ``own_rec_engine[1:0]`` (per record pair) and
 for the counters ``skipped``, ``abandoned`` and ``span_done``.
 
 Bridge (``reg_port`` on ``clk_reg``, ``cfg_bridge`` on ``clk_core``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``reg_port`` takes the ``reg_*`` ports and ``core_down`` and drives
 ``bridge_req`` and the request word ``{forced, we, addr[9:0], wdata[31:0]}``.

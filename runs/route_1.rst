@@ -1,5 +1,5 @@
 Routing: clock tree and global routing capacity
-==============================================
+===============================================
 
 These runs took the base outline from ``6_detail_place`` (48,163 netlist
 cells, 55,254 placed instances) through the clock tree and global routing,
