@@ -143,7 +143,7 @@ did not produce the figure.
      - 0.882
      - ``signoff_1.rst``
    * - base, rebuild with the output register
-     - 47,861 cells
+     - 48,341 cells
      - first ECO
      - -2.244
      - -23.106
@@ -152,6 +152,36 @@ did not produce the figure.
      - 0
      - -
      - ``signoff_1.rst``
+   * - trials on the former outline, repairs on extracted wires
+     - 48,341 cells
+     - sign-off timing
+     - +0.684
+     - 0
+     - -0.017
+     - -
+     - -
+     - -
+     - ``route_4.rst``
+   * - base, new outline, ECO in both modes
+     - 48,341 cells
+     - sign-off
+     - +0.199
+     - 0
+     - +0.083
+     - none over real capacity
+     - 0
+     - 0.884
+     - ``route_4.rst``, ``signoff_2.rst``
+   * - second revision, new outline
+     - 48,341 cells
+     - sign-off
+     - +0.152
+     - 0
+     - +0.095
+     - none over real capacity
+     - 0
+     - 0.892
+     - ``route_4.rst``, ``signoff_2.rst``
 
 The CI placements differ from the first ones by ``repair_timing
 -skip_pin_swap``, without which the proof of the placed netlist against the
@@ -170,3 +200,11 @@ The clean route's setup and hold are the flow's own extraction after its ECO;
 the sign-off row is the sign-off command's extraction of the same database
 (TNS is its total over the four failing endpoints), and its DRC column is the
 sign-off command's deck.
+
+The rows of ``route_4.rst`` give the sign-off command's worst slack over both
+modes and every corner; the trials row is the best trial on the former
+outline (xb), judged by ``signoff run --only slack,electrical``. The last two
+rows are full sign-off runs of the layouts that ``make route`` and ``make
+route-revb`` build at commit ``48509a5``; their overflow column counts gcell
+edges over their real track capacity (69 edges of the base exceed the
+adjusted capacity and still have free tracks).
