@@ -183,10 +183,7 @@ Not delivered or not yet checked
   netlist with its SPEF.
 - The antenna figures in the abstract come from the layout tool and have not
   been checked against the kit's antenna deck at a top level.
-- ``make views`` and ``make check-views`` have been run on a copy of a trial
-  routing of the base outline (after its ECO round), with the flow's stages
-  held off. All three models were written in about 5 s each and the check
-  passed. The views of the layout that sign-off judges have not been built.
-- The second revision has no routed layout yet, so ``make views-revb`` has
-  never run. Its ORIGIN has been tried only on a scratch copy of the base
-  whose die was moved.
+- ``make views-base``, ``make views-revb`` and their checks have been run on
+  the signed-off layouts of both revisions (``runs/signoff_2.rst``), and the
+  checks passed. The second revision's ORIGIN has not been read back by a
+  top-level tool.
