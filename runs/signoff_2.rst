@@ -102,5 +102,12 @@ The command then gave the same verdict:
    SIGNOFF PASS ova_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Its record check found every figure within 2% of ``runs/signoff.csv``. The
-lock check had nothing to compare in the clone. ``make signoff-revb`` has not
-been run as one command from a clean checkout.
+lock check had nothing to compare in the clone.
+
+``make signoff-revb`` in a fresh clone of commit ``8c04463`` did the same for
+the second revision, with the base's placement for the kept-pin comparison.
+Its ``final.def`` equals the signed-off one byte for byte, the floorplan
+check, the kept-pin comparison, the scan shift and reset simulations and the
+views' check passed, and the command gave
+``SIGNOFF PASS ova_rx_revb: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults``, with all 20 record items within 2%.
