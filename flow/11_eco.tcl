@@ -1,29 +1,20 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-# A round reads one stage and writes the next, so a second round can follow
-# a sign-off run of the first
-set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "10_finish"}]
-set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "11_eco"}]
+set eco_from 10_finish
+set eco_to   11_eco
 
 load_corners $eco_from
 set_mode func
-load_tree_constraints
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
-# The repairs work on the routed wires: the flow's own extraction, or the
-# sign-off command's parasitics of the stage before when they are at hand.
-# The first ECO read its extraction without handing it to the timer, so it
-# repaired wire-less nets and left 303 slew misses for sign-off to find.
-if {[info exists ::env(SIGNOFF_SPEF_DIR)] && $::env(SIGNOFF_SPEF_DIR) ne ""} {
-  set spef $::env(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
-} else {
-  set spef [extract_for_timing ${eco_from}_for_$eco_to]
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+# The repairs work on the routed wires, extracted as sign-off extracts them.
+# The parasitics go in ahead of the constraints, so that the port budgets
+# count from the extracted arrivals, as at sign-off.
+set spefs [extract_for_timing ${eco_from}_for_$eco_to]
+read_corner_spefs $spefs
+load_tree_constraints
 report_stage ${eco_to}_before
-add_shift_mode $spef
+add_shift_mode $spefs
 
 # ROUNDS
 # Rerouting the touched nets can lengthen a detour round the macros, which
@@ -54,9 +45,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   # Slew and load only: the length rule of the placement stages split 1,492
   # routed nets into chains of up to 40 buffers on detours.
-  repair_design_rules -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin
+  repair_design_rules
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin
 
   place_ties_at_pins
   settle_into_regions
@@ -92,11 +83,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   save_stage $eco_to
   write_verilog -remove_cells $fill_cells $build_dir/$eco_to.v
 
-  set spef [extract_for_timing $eco_to]
+  set spefs [extract_for_timing $eco_to]
+  read_corner_spefs $spefs
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -name rc_$corner [dict get $spefs $corner]
   }
-  read_spef -name extracted $spef
   set misses [eco_misses]
   puts "eco round $round: $misses design-rule pins and missed scenes"
   if {$misses == 0} { break }

@@ -24,12 +24,12 @@ report_stage 8_global_route_before_repair
 
 # TIMING REPAIR
 # The routes now show the detours round the macros, so the design rules
-# are repaired on them with the sign-off margins. The length rule of the
+# are repaired on them. The length rule of the
 # placement stages stays out: on routed lengths it put 5,350 buffers in
 # 3,429 nets, on straight lines that the macros then forced round, and
 # took setup from +0.75 to -10.6 ns.
 global_route -start_incremental
-repair_design_rules -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]

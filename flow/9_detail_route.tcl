@@ -16,8 +16,5 @@ check_antennas -report_file $build_dir/reports/9_antennas.rpt
 save_stage 9_detail_route
 
 # TIMING ON EXTRACTED WIRES
-set spef [extract_for_timing 9_detail_route]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_corner_spefs [extract_for_timing 9_detail_route]
 report_stage 9_detail_route

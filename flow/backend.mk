@@ -5,8 +5,7 @@ ROUTE_REV         ?= base
 ROUTE_THREADS     ?= 8
 ROUTE_ITERATIONS  ?= 64
 GLOBAL_ROUTE_ARGS ?=
-SIGNOFF_SPEF_DIR  ?=
-FINAL_STAGE       ?= 11_eco
+FINAL_STAGE       := 11_eco
 ROUTE_BUILD       := $(PNR_PREFIX)$(ROUTE_REV)
 PNR_TOOL_HOOKS    ?= tools/pnr_backend.tcl
 ROUTE_SETTINGS    := flow/backend.tcl flow/common.tcl flow/settings.tcl flow/geometry.tcl flow/base.tcl flow/$(ROUTE_REV).tcl \
@@ -36,7 +35,7 @@ define route_stage
 	@mkdir -p $(ROUTE_BUILD)/logs $(ROUTE_BUILD)/reports
 	PNR_REV=$(ROUTE_REV) PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
 	PNR_SDC=$(PNR_SDC) PNR_TOOL_HOOKS=$(PNR_TOOL_HOOKS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SIGNOFF_SPEF_DIR="$(SIGNOFF_SPEF_DIR)" $(2) \
+	GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" $(2) \
 	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(1).tcl \
 	    > $(ROUTE_BUILD)/logs/$(or $(3),$(1)).log 2>&1 || { tail -30 $(ROUTE_BUILD)/logs/$(or $(3),$(1)).log; exit 1; }
 	@grep -h "^stage " $(ROUTE_BUILD)/logs/$(or $(3),$(1)).log || true
@@ -45,13 +44,13 @@ endef
 # Each stage has a content stamp over its script, the settings, the SDC,
 # the options that reach it and the checkpoint before it, as the placement
 # stages do.
-ROUTE_WORDS = "$(PNR_VERSION)" "$(ROUTE_ITERATIONS)" "$(GLOBAL_ROUTE_ARGS)" "$(SIGNOFF_SPEF_DIR)"
+ROUTE_WORDS = "$(PNR_VERSION)" "$(ROUTE_ITERATIONS)" "$(GLOBAL_ROUTE_ARGS)"
 
 # $(1) stage, $(2) script, $(3) the stage before, $(4) more environment
 define route_stage_rules
 $(ROUTE_BUILD)/$(1).sha: $(ROUTE_BUILD)/$(3).odb FORCE
 	@python3 scripts/stamp.py $$@ flow/$(2).tcl $(ROUTE_SETTINGS) $(PNR_SDC) $(ROUTE_BUILD)/$(3).odb \
-	    $$(wildcard $$(SIGNOFF_SPEF_DIR:%=%/*.spef)) -- $$(ROUTE_WORDS) "$(4)"
+	    flow/extract.tcl -- $$(ROUTE_WORDS) "$(4)"
 
 $(ROUTE_BUILD)/$(1).odb: $(ROUTE_BUILD)/$(1).sha
 	@rm -f $(ROUTE_BUILD)/$(1).odb
@@ -63,13 +62,10 @@ $(eval $(call route_stage_rules,8_global_route,8_global_route,7_cts,))
 $(eval $(call route_stage_rules,9_detail_route,9_detail_route,8_global_route,))
 $(eval $(call route_stage_rules,10_finish,10_finish,9_detail_route,))
 $(eval $(call route_stage_rules,11_eco,11_eco,10_finish,))
-# A second round on the sign-off command's parasitics of the first
-$(eval $(call route_stage_rules,12_eco,11_eco,11_eco,ECO_FROM=11_eco ECO_TO=12_eco))
 
 # FINAL FILES
 # The sign-off configuration names final.def and final.gds, copies of the
-# last stage: the ECO round on the flow's extraction, or a second round
-# on the sign-off command's parasitics (FINAL_STAGE=12_eco).
+# last stage.
 $(ROUTE_BUILD)/final.def: $(ROUTE_BUILD)/$(FINAL_STAGE).odb
 	cp $(ROUTE_BUILD)/$(FINAL_STAGE).def $@
 	cp $(ROUTE_BUILD)/$(FINAL_STAGE).odb $(ROUTE_BUILD)/final.odb
@@ -133,16 +129,41 @@ backend-checks: scan-shift reset-x clock-report
 $(PNR_REVISIONS:%=backend-checks-%): backend-checks-%:
 	$(MAKE) ROUTE_REV=$* backend-checks
 
+# FLOW TIMING
+# Each mode at each corner in a session of its own, on the last stage's
+# extraction, as sign-off times the layout. After a sign-off run the two
+# are compared, and every worst slack must agree within 50 ps.
+TIMING_BUILD   := $(ROUTE_BUILD)/timing
+TIMING_SCENES  := $(foreach m,func shift,$(foreach c,slow typ fast,$(m)_$(c)))
+TIMING_LIMIT   ?= 0.050
+
+$(TIMING_BUILD)/%.tsv: $(ROUTE_BUILD)/final.def flow/timing_report.tcl
+	@mkdir -p $(TIMING_BUILD)
+	$(CHECK_ENV) REPORT_STAGE=$(FINAL_STAGE) REPORT_MODE=$(word 1,$(subst _, ,$*)) \
+	REPORT_CORNER=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@.tmp \
+	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/timing_report.tcl \
+	    > $(TIMING_BUILD)/$*.log 2>&1 || { tail -20 $(TIMING_BUILD)/$*.log; exit 1; }
+	mv $@.tmp $@
+	@grep -h "^timing " $(TIMING_BUILD)/$*.log
+
+flow-timing: $(TIMING_SCENES:%=$(TIMING_BUILD)/%.tsv)
+
+compare-timing: flow-timing scripts/compare_timing.py
+	python3 scripts/compare_timing.py --limit $(TIMING_LIMIT) --signoff $(SIGNOFF_OUT)/report.json \
+	    $(TIMING_SCENES:%=$(TIMING_BUILD)/%.tsv) | tee $(TIMING_BUILD)/compare.txt
+	@grep -q "^FLOW TIMING AGREES" $(TIMING_BUILD)/compare.txt
+
 # SIGN-OFF
 # Every level from the sources to the GDS of ROUTE_REV, the project's own
-# checks of the layout and the hand-off views, then the sign-off command in
-# full. RECORD=1 renews
-# runs/signoff.csv.
+# checks of the layout and the hand-off views, the sign-off command in full,
+# then the flow's timing against sign-off's. Only SIGNOFF PASS passes.
+# RECORD=1 renews runs/signoff.csv. make signoff does the base, then the
+# second revision, and fails if either fails.
 SIGNOFF_CONFIG = signoff/$(TOP)$(if $(filter-out base,$(ROUTE_REV)),_$(ROUTE_REV)).toml
 SIGNOFF_OUT   ?= build/signoff_$(ROUTE_REV)
 SIGNOFF_JOBS  ?= 8
 
-.PHONY: signoff layout-checks $(PNR_REVISIONS:%=signoff-%)
+.PHONY: signoff signoff-revision layout-checks flow-timing compare-timing $(PNR_REVISIONS:%=signoff-%)
 
 layout-checks: $(ROUTE_BUILD)/final.gds
 	python3 scripts/check_floorplan.py --revision $(ROUTE_REV) --netlist $(PNR_NETLIST) $(ROUTE_BUILD)/6_detail_place.def
@@ -150,8 +171,18 @@ layout-checks: $(ROUTE_BUILD)/final.gds
 	$(MAKE) backend-checks
 	$(MAKE) check-views
 
-signoff: layout-checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+signoff-revision: layout-checks
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(ROUTE_BUILD)/final --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	    $(if $(RECORD),--record) > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -5 $(SIGNOFF_OUT).log; \
+	    test $$status -eq 0 && grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log
+	$(MAKE) compare-timing
 
 $(PNR_REVISIONS:%=signoff-%): signoff-%:
-	$(MAKE) ROUTE_REV=$* signoff
+	$(MAKE) ROUTE_REV=$* signoff-revision
+
+signoff:
+	@status=0; \
+	for revision in $(PNR_REVISIONS); do \
+	    $(MAKE) signoff-$$revision || { echo "signoff: $$revision failed"; status=1; }; \
+	done; \
+	exit $$status

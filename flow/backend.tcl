@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
-set cell_lib_fast  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib_fast  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib_typ   $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
+set sram_corner(typ)  typ_1p20V_25C
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell   sg13g2_antennanp
 set rc_rules       $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -10,14 +12,20 @@ set rc_rules       $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # Options that only the router's own tool takes
 source $::env(PNR_TOOL_HOOKS)
 
-# Hold into the SRAMs' inputs needs about 0.1 ns more than the Liberty
-# views ask for, so every hold repair keeps that much in hand.
-set hold_margin    0.10
+# MARGINS
+# Until the wires are routed the repairs see estimated parasitics, so they
+# keep 50 ps of setup and 100 ps of hold in hand, and repair slew and load
+# to 20% inside each limit.
 set setup_margin   0.05
-# ECO design-rule margins, percent of each limit, for the wires the
-# flow's extraction reads lighter than the sign-off's
-set eco_slew_margin 20
-set eco_cap_margin  20
+set hold_margin    0.10
+set route_slew_margin 20
+set route_cap_margin  20
+
+# The ECO times the sign-off command's own parasitics, so its design-rule
+# repairs need no margin. It keeps 50 ps of setup and hold for the top,
+# where flat timing reads the block a few ps apart from the block alone.
+set eco_setup_margin 0.05
+set eco_hold_margin  0.05
 
 # BOTH CORNERS
 # Setup is repaired at the slow corner and hold at the fast one, so every
@@ -83,15 +91,55 @@ proc place_ties_at_pins {} {
 }
 
 # EXTRACTION
-# The extraction does not reach the timer by itself: until its SPEF is read
-# back, timing and repairs see the routed nets without wires. The sign-off
-# command extracts once with the kit's rules and times every corner on
-# that, so both corners read the same file here too.
+# The timer gets the sign-off command's parasitics at each corner: one
+# extraction with the kit's rules (flow/extract.tcl), and the nominal
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
+# which goes into each corner's copy as its SPEF capacitance unit.
+set rc_scale(slow) 1.12
+set rc_scale(fast) 0.88
+set extract_tool [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+
 proc extract_for_timing {name} {
-  global build_dir rc_rules
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $build_dir/$name.spef
-  return $build_dir/$name.spef
+  global build_dir rc_rules rc_scale extract_tool tech_lef cell_lef sram_dir sram_masters flow_dir
+  set def $build_dir/$name.rc.def
+  set nominal $build_dir/$name.spef
+  write_def $def
+  set lefs [list $tech_lef $cell_lef]
+  foreach master $sram_masters {
+    lappend lefs $sram_dir/lef/$master.lef
+  }
+  set log $build_dir/$name.extract.log
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_RULES=$rc_rules EXTRACT_SPEF=$nominal \
+      $extract_tool -no_splash -no_init -threads 1 -exit $flow_dir/extract.tcl > $log 2>@1} problem]} {
+    flow_fail "extraction of $name ended with an error (see $log)" [list $problem]
+  }
+  file delete $def
+  if {![file exists $nominal]} {
+    flow_fail "extraction of $name wrote no SPEF (see $log)" {}
+  }
+
+  set spefs [dict create typ $nominal]
+  foreach corner {slow fast} {
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $rc_scale($corner) PF" text]} {
+      flow_fail "no capacitance unit of 1 PF in $nominal" {}
+    }
+    set scaled $build_dir/$name.$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file $text
+    close $file
+    dict set spefs $corner $scaled
+  }
+  return $spefs
+}
+
+# Both corners of the default mode from one extraction
+proc read_corner_spefs {spefs} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [dict get $spefs $corner]
+  }
 }
 
 # DESIGN RULES ON THE TEST NETS
@@ -111,16 +159,18 @@ proc repair_design_rules {args} {
 # 50 ns clock, and those missed hold by up to 44 ps at sign-off. The shift
 # constraints join as a second mode, with a scene at each corner, so that
 # the ECO's repairs cover both modes.
-proc add_shift_mode {spef} {
+proc add_shift_mode {spefs} {
   global cell_lib_slow cell_lib_fast sram_dir sram_masters sram_corner sdc_file
-  read_spef -name extracted $spef
+  foreach corner {slow fast} {
+    read_spef -name rc_$corner [dict get $spefs $corner]
+  }
   read_sdc -mode shift [string map {_func.sdc _shift.sdc} $sdc_file]
   foreach corner {slow fast} {
     set libraries [expr {$corner eq "slow" ? $cell_lib_slow : $cell_lib_fast}]
     foreach master $sram_masters {
       lappend libraries $sram_dir/lib/${master}_$sram_corner($corner).lib
     }
-    define_scene shift_$corner -mode shift -liberty $libraries -spef extracted
+    define_scene shift_$corner -mode shift -liberty $libraries -spef rc_$corner
   }
   set_propagated_clock [all_clocks]
   puts [format "shift mode: setup %.3f ns, hold %.3f ns" \

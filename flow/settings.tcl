@@ -2,10 +2,11 @@
 set kit_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The sign-off reads the flow platform's technology LEF, whose via rules are
 # named unlike the kit's, and it fails on a DEF that names the kit's rules.
-set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set platform_lef_dir $platform_dir/lef
 set tech_lef       $platform_lef_dir/sg13g2_tech.lef
 set cell_lef       $platform_lef_dir/sg13g2_stdcell.lef
-set cell_lib_slow  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_slow  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_dir       $kit_dir/sg13g2_sram
 set sram_masters {
   RM_IHPSG13_1P_1024x32_c2_bm_bist

@@ -3,10 +3,7 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 load_corners $::env(CHECK_STAGE)
 load_tree_constraints
 set build_dir [file dirname $::env(CLOCK_REPORT)]
-set spef [extract_for_timing clock_report]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_corner_spefs [extract_for_timing clock_report]
 
 # PORT REGISTERS
 # The registers that the data ports of each interface reach in one step
