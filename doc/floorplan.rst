@@ -91,14 +91,25 @@ Second revision
 ---------------
 
 The second revision gives up a full-width strip of 60.48 um (16 rows, 4.1% of
-the block area) at the south edge, with the same netlist. Its die starts at
-y = 60.48 in the base's coordinates, so every kept object reads the same in
-both DEFs. The strip is an even number of rows, so that rows and rails keep
-their orientation. The south row moves north by the strip and the double row
-by half of it, which leaves the record channel 136.68 um high and the south
-channel 106.34 um. The north row, the tables, the notch and the ADC and west
-pins do not move, and the result pins keep their order and x positions. ``make compare-pins`` compares the two DEFs
-and fails on any difference.
+the block area) at the south edge, with the same netlist. The strip is an even
+number of rows, so that rows and rails keep their orientation. In the base's
+coordinates the south row moves north by the strip and the double row by half
+of it, which leaves the record channel 136.68 um high and the south channel
+106.34 um. The north row, the tables, the notch and the ADC and west pins keep
+their place on the north part, and the result pins keep their order and x
+positions.
+
+Each revision has its own frame, with the die's lower-left corner at (0, 0).
+The second revision's die runs from (0, 0) to (2500.32, 1606.50), and its
+layout is the base's north part moved down by the strip, so every kept
+coordinate reads 60.48 um lower than in the base. The shift is 16 rows and 144
+tracks of 0.42 um, and rows and tracks are laid from the die's corner, so the
+rows and the Metal1 to Metal5 tracks of the north part fall where they do in
+the base. The west pin windows are worked out in the base's coordinates and
+moved down by the strip. ``make compare-pins`` reads the strip from the second
+revision's settings and passes it as ``--offset 0 60.48``. Every west and notch
+pin of the second revision, moved up by the offset, must equal the base's in
+layer and box to the database unit, and any other difference fails.
 
 Regions
 -------
@@ -237,6 +248,9 @@ register    west    Metal3  ``clk_reg`` ``rst_reg_n`` ``reg_*``                 
 test        west    Metal3  ``scan_en`` ``test_mode`` ``scan_in`` ``scan_out``           y 414.12 to 471.24      3.36
 results     south   Metal2  ``m_res_*``                                                  x 2168.64 to 2429.76    3.84
 ==========  ======  ======  ===========================================================  ======================  =========
+
+The centres are given in the base's coordinates. In the second revision the
+ADC and west pins stand 60.48 um lower.
 
 The supply pins are the TopMetal1 straps.
 

@@ -7,6 +7,7 @@ set notch_height   555.66
 set core_margin_x  7.68
 set core_margin_y  7.56
 
-# South strip that the second revision gives up, and this revision's share of it
+# South strip that the second revision gives up, and the part of it that this
+# revision gives up. The die's lower-left corner stays at (0, 0).
 set revb_strip     60.48       ;# 16 rows, so that rows and rails keep their parity
 set strip_height   0.0

@@ -77,8 +77,13 @@ $(PNR_REVISIONS:%=check-floorplan-%): check-floorplan-%: $(PNR_PREFIX)%/6_detail
 
 check-floorplan: check-floorplan-base check-floorplan-revb
 
+# The second revision's coordinates read this much lower than the base's (um)
+PIN_OFFSET = 0 $(shell echo 'source flow/revb.tcl; puts $$strip_height' | tclsh)
+
 compare-pins: $(PNR_PREFIX)base/6_detail_place.odb $(PNR_PREFIX)revb/6_detail_place.odb
-	python3 scripts/compare_pins.py $(PNR_PREFIX)base/6_detail_place.def $(PNR_PREFIX)revb/6_detail_place.def
+	$(if $(word 2,$(PIN_OFFSET)),,$(error the second revision's strip_height could not be read from flow/revb.tcl))
+	python3 scripts/compare_pins.py --offset $(PIN_OFFSET) \
+	    $(PNR_PREFIX)base/6_detail_place.def $(PNR_PREFIX)revb/6_detail_place.def
 
 # Faults put into the inputs and checkpoints of a scratch base build must
 # stop the flow

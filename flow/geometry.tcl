@@ -37,7 +37,10 @@ proc carve {boxes cut} {
 }
 
 # DIE AND CORE
-set die_box  [list 0.0 $strip_height $die_width $die_height]
+# Every revision has its die's lower-left corner at (0, 0). The second
+# revision's die is the base's north part, so its coordinates read
+# strip_height lower than the base's.
+set die_box  [list 0.0 0.0 $die_width [expr {$die_height - $strip_height}]]
 lassign $die_box die_x0 die_y0 die_x1 die_y1
 set core_x0  [expr {$die_x0 + $core_margin_x}]
 set core_y0  [expr {$die_y0 + $core_margin_y}]
@@ -184,18 +187,23 @@ foreach {name units} $regions {
 }
 
 # PINS
-# Windows come from the base outline and the second revision's strip, so
-# that kept pins read the same in both.
+# The west windows come from the base outline and the second revision's
+# strip, in the base's coordinates, and are moved down by strip_height into
+# this revision's. A kept pin thus stands exactly strip_height lower in the
+# second revision than in the base.
 set base_north_y [expr {$die_height - $core_margin_y - $big_h}]
 set base_upper_top [expr {$base_north_y - $record_channel_base}]
 set base_lower_y [expr {$base_upper_top - 2 * $big_h - $back_to_back_gap}]
 set revb_south_top [expr {$revb_strip + $core_margin_y + $big_h}]
+set kept_y0 [expr {$revb_strip - $strip_height}]  ;# south edge of the part that both revisions keep
 
 set pin_window(notch) [list [expr {$notch_y0 + $pin_clearance}] [expr {$die_y1 - $pin_clearance}]]
 set pin_window(register) [list \
-  [expr {$base_upper_top + $revb_strip / 2.0 + $pin_clearance}] [expr {$base_north_y - $pin_clearance}]]
+  [expr {$base_upper_top + $revb_strip / 2.0 + $pin_clearance - $strip_height}] \
+  [expr {$base_north_y - $pin_clearance - $strip_height}]]
 set pin_window(test) [list \
-  [expr {$revb_south_top + $pin_clearance}] [expr {$base_lower_y - $pin_clearance}]]
+  [expr {$revb_south_top + $pin_clearance - $strip_height}] \
+  [expr {$base_lower_y - $pin_clearance - $strip_height}]]
 set pin_window(south) [list \
   [expr {$row_end(south) + $macro_halo}] [expr {$core_x1 - $pin_clearance}]]
 

@@ -1,6 +1,7 @@
 # SECOND REVISION
-# Same netlist and north part; the die starts above the removed south strip,
-# so every kept coordinate reads as in the base.
+# Same netlist and north part, in a frame of its own with the die's
+# lower-left corner at (0, 0). Every kept coordinate reads strip_height lower
+# than in the base.
 source [file join [file dirname [info script]] base.tcl]
 set revision       revb
 set strip_height   $revb_strip

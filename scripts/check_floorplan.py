@@ -158,7 +158,7 @@ def check_pins(report, plan, layout):
     problems = []
     die = layout.die
     notch = plan.box("notch_box")
-    strip = plan.number("revb_strip")
+    kept_y0 = plan.number("kept_y0")
     planned = {p["port"]: p for p in plan.pins()}
     for port, pin in sorted(layout.pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
@@ -176,7 +176,7 @@ def check_pins(report, plan, layout):
         elif pin["layer"] != want["layer"] or not same_box(pin["box"], want["box"]):
             problems.append(f"{port}: {pin['layer']} {pin['box']} differs from the plan "
                             f"{want['layer']} {want['box']}")
-        if edge == "west" and pin["box"][1] < strip - TOLERANCE:
+        if edge == "west" and pin["box"][1] < kept_y0 - TOLERANCE:
             problems.append(f"{port}: stands in the strip that the second revision removes")
     missing = sorted(set(planned) - set(layout.pins))
     if missing:

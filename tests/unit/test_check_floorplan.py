@@ -211,6 +211,30 @@ class CheckFloorplanTest(unittest.TestCase):
         self.assertEqual(data.Plan("base").items("utilization_band"), ("0.49", "0.51"))
         self.assertEqual(data.Plan("revb").items("utilization_band"), ("0.54", "0.58"))
 
+    def test_frames_of_the_revisions(self):
+        pairs = [(data.Plan("base"), data.Plan("revb"), (0, 0, 2500320, 1606500)),
+                 (self.plan, self.plans["revb"], (0, 0, 862080, 567000))]
+        for base, revb, die in pairs:
+            with self.subTest(revision=revb.revision):
+                shift = dbu(revb.number("strip_height"))
+                self.assertEqual(tuple(dbu(v) for v in revb.box("die_box")), die)
+                self.assertEqual(dbu(base.number("die_height")) - shift, die[3])
+                kept = {pin["port"]: [dbu(v) for v in pin["box"]] for pin in base.pins()}
+                for pin in revb.pins():
+                    x0, y0, x1, y1 = (dbu(v) for v in pin["box"])
+                    if pin["edge"] != "south":
+                        y0, y1 = y0 + shift, y1 + shift
+                    self.assertEqual([x0, y0, x1, y1], kept[pin["port"]], pin["port"])
+
+    def test_west_pin_in_removed_strip(self):
+        text = mini_def(self.plan, self.lef)
+        moved = re.sub(r"(- scan_en \+ NET .*?\+ FIXED \( \d+ )\d+( \) N ;)", r"\g<1>3780\2", text, flags=re.S)
+        self.assertNotEqual(moved, text)
+        result = self.run_check(moved, self.netlist)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("scan_en: stands in the strip that the second revision removes", result.stdout)
+        self.assertIn("FAIL  pins on their edges", result.stdout)
+
     def test_rotated_macro(self):
         result = self.run_check(mini_def(self.plan, self.lef, rotate="u_rec3"), self.netlist)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
