@@ -8,14 +8,13 @@ END UNITS
 MACRO views_mini
   FOREIGN views_mini 0 0 ;
   CLASS BLOCK ;
-  ORIGIN 0.000 -6.000 ;
   SIZE 40.000 BY 24.000 ;
   PIN clk_core
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 19.9 0.8 20.1 ;
+        RECT  27.2 19.9 28 20.1 ;
     END
   END clk_core
   PIN clk_reg
@@ -23,7 +22,7 @@ MACRO views_mini
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 15.9 0.8 16.1 ;
+        RECT  0 9.9 0.8 10.1 ;
     END
   END clk_reg
   PIN rst_core_n
@@ -31,7 +30,7 @@ MACRO views_mini
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 11.9 0.8 12.1 ;
+        RECT  0 5.9 0.8 6.1 ;
     END
   END rst_core_n
   PIN d_in[0]
@@ -39,7 +38,7 @@ MACRO views_mini
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  29.9 6 30.1 6.8 ;
+        RECT  29.9 0 30.1 0.8 ;
     END
   END d_in[0]
   PIN d_in[1]
@@ -47,7 +46,7 @@ MACRO views_mini
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  33.74 6 33.94 6.8 ;
+        RECT  33.74 0 33.94 0.8 ;
     END
   END d_in[1]
   PIN q_out
@@ -55,7 +54,7 @@ MACRO views_mini
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  39.2 24.9 40 25.1 ;
+        RECT  39.2 9.9 40 10.1 ;
     END
   END q_out
   PIN VDD
@@ -63,8 +62,8 @@ MACRO views_mini
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT  8 9 12 27 ;
-        RECT  28 9 32 27 ;
+        RECT  8 3 12 21 ;
+        RECT  28 3 32 14 ;
     END
   END VDD
   PIN VSS
@@ -72,22 +71,31 @@ MACRO views_mini
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  18 9 22 27 ;
+        RECT  18 3 22 21 ;
     END
   END VSS
   OBS
+    LAYER OVERLAP ;
+      RECT 0.000 0.000 40.000 16.000 ;
+      RECT 0.000 16.000 28.000 24.000 ;
     LAYER Metal1 ;
-     RECT  0 6 40 30 ;
+      RECT 0.000 0.000 40.000 16.000 ;
+      RECT 0.000 16.000 28.000 24.000 ;
     LAYER Metal2 ;
-     RECT  0 6 40 30 ;
+      RECT 0.000 0.000 40.000 16.000 ;
+      RECT 0.000 16.000 28.000 24.000 ;
     LAYER Metal3 ;
-     RECT  0 6 40 30 ;
+      RECT 0.000 0.000 40.000 16.000 ;
+      RECT 0.000 16.000 28.000 24.000 ;
     LAYER Metal4 ;
-     RECT  0 6 40 30 ;
+      RECT 0.000 0.000 40.000 16.000 ;
+      RECT 0.000 16.000 28.000 24.000 ;
     LAYER Metal5 ;
-     RECT  0 6 40 30 ;
+      RECT 0.000 0.000 40.000 16.000 ;
+      RECT 0.000 16.000 28.000 24.000 ;
     LAYER TopMetal1 ;
-     RECT  0 6 40 30 ;
+      RECT 0.000 0.000 40.000 16.000 ;
+      RECT 0.000 16.000 28.000 24.000 ;
   END
 END views_mini
 END LIBRARY

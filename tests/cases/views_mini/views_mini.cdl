@@ -1,0 +1,11 @@
+* views_mini: netlist of the routed block for LVS at the top level
+*.BUSDELIMITER [
+.INCLUDE "kit/cells.cdl"
+.INCLUDE "kit/ram.cdl"
+
+.SUBCKT views_mini clk_core clk_reg d_in[0] d_in[1] q_out rst_core_n
++ VDD VSS
+Xu_inv q_out clk_core VDD VSS sg13g2_inv_1
+XANTENNA_1 d_in[0] VDD VSS sg13g2_antennanp
+Xu_ram clk_core d_in[1] d_in[0] net\[1\] VDD VDD VSS RM_mini
+.ENDS views_mini
