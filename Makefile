@@ -60,3 +60,4 @@ ci:
 FORCE:
 include flow/backend.mk
 include flow/views.mk
+include flow/models.mk

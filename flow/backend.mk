@@ -149,7 +149,7 @@ $(TIMING_BUILD)/%.tsv: $(ROUTE_BUILD)/final.def flow/timing_report.tcl
 flow-timing: $(TIMING_SCENES:%=$(TIMING_BUILD)/%.tsv)
 
 compare-timing: flow-timing scripts/compare_timing.py
-	python3 scripts/compare_timing.py --limit $(TIMING_LIMIT) --signoff $(SIGNOFF_OUT)/report.json \
+	python3 scripts/compare_timing.py --limit $(TIMING_LIMIT) --signoff $(SIGNOFF_OUT) \
 	    $(TIMING_SCENES:%=$(TIMING_BUILD)/%.tsv) | tee $(TIMING_BUILD)/compare.txt
 	@grep -q "^FLOW TIMING AGREES" $(TIMING_BUILD)/compare.txt
 
@@ -170,6 +170,7 @@ layout-checks: $(ROUTE_BUILD)/final.gds
 	$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins)
 	$(MAKE) backend-checks
 	$(MAKE) check-views
+	$(MAKE) check-models-$(ROUTE_REV)
 
 signoff-revision: layout-checks
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(ROUTE_BUILD)/final --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
