@@ -3,8 +3,8 @@ Buckram-OVA receiver: integration
 
 The receiver ``ova_rx`` goes into the chip's top level as one hard block in
 IHP SG13G2. It holds 16 SRAM macros, runs on two asynchronous clocks and has a
-scan shift mode. Its outline is an L: the bounding rectangle less a notch at
-the northeast corner, which is left to the ADC capture block
+scan shift mode. Its outline is an L, the bounding rectangle less a notch at
+the northeast corner, and the notch is left to the ADC capture block
 (:doc:`floorplan`, section "Outline"). These notes say what we hand over for
 each outline revision and what the top must do with it.
 
@@ -12,107 +12,106 @@ Views
 -----
 
 ``make views-base`` and ``make views-revb`` write the views of each revision
-into ``build/views_base/`` and ``build/views_revb/``, and ``make views`` does
-the same for ``ROUTE_REV`` (``base`` by default). They start from the routed
-layout of the revision, and make runs the layout flow up to it first where it
-is out of date.
+into ``build/views_base/`` and ``build/views_revb/`` (``VIEWS_PREFIX`` moves
+them, as in ``make views-base VIEWS_PREFIX=build/views_trial_``). They start
+from the routed layout of the revision (``build/pnr_<revision>/final.*``), and
+make runs the layout flow up to it first where it is out of date. A stamp over
+the routed layout, the flow scripts and the constraints decides what is
+rebuilt, so a new route rebuilds every view.
 
-===================================  ===================================================================
-file                                 contents
-===================================  ===================================================================
-``ova_rx.gds``                       the layout, a copy of the flow's final GDS
-``ova_rx.lef``                       abstract: outline, pins with their antenna figures, obstructions
-``ova_rx_slow.lib``                  timing model at the slow corner
-``ova_rx_typ.lib``                   timing model at the typical corner
-``ova_rx_fast.lib``                  timing model at the fast corner
-``ova_rx.v``                         routed netlist, flat, without fill cells
-``ova_rx.spef``                      parasitics of the routed wires
-``ova_rx_func.sdc``                  functional constraints, as sign-off reads them
-``ova_rx_shift.sdc``                 scan shift constraints, as sign-off reads them
-``ova_rx_model.sdc``                 the functional constraints that the models were written from
-``logs/``                            one log for each session of the layout tool
-===================================  ===================================================================
+==============================  ===================================================================
+file                            contents
+==============================  ===================================================================
+``ova_rx.gds``                  the layout, a copy of the flow's final GDS
+``ova_rx.lef``                  abstract: L outline, pins with their antenna figures, obstructions
+``ova_rx.v``                    routed netlist, flat, without fill cells
+``ova_rx.cdl``                  SPICE netlist (CDL) for LVS at the top, with supply ports
+``ova_rx_slow.spef``            parasitics at the slow corner
+``ova_rx_typ.spef``             parasitics at the typical corner
+``ova_rx_fast.spef``            parasitics at the fast corner
+``ova_rx_func.sdc``             functional constraints, plain SDC
+``ova_rx_shift.sdc``            scan shift constraints, plain SDC
+``ova_rx_slow.lib``             functional timing model at the slow corner
+``ova_rx_typ.lib``              functional timing model at the typical corner
+``ova_rx_fast.lib``             functional timing model at the fast corner
+``ova_rx_shift_slow.lib``       scan shift timing model at the slow corner
+``ova_rx_shift_fast.lib``       scan shift timing model at the fast corner
+``logs/``, ``work/``            one log for each tool session, and the intermediate files
+==============================  ===================================================================
 
-Both SDC files source ``/opt/signoff/sdc.tcl``. They propagate the clocks and
-count the port budgets from the registers' clock arrival only where
-``::clock_tree_built`` is set to 1, which it must be for the routed block.
+The flow writes the views only for a die whose lower-left corner is at
+(0, 0), and stops otherwise (``views: the die starts at ...``).
 
-``make check-views`` (``check-views-base``, ``check-views-revb``) holds the
-views against the routed DEF and fails on any difference:
+The figures below come from ``make views-base VIEWS_PREFIX=build/views_h2_``
+and ``make views-revb VIEWS_PREFIX=build/views_h2_``, read from the views and
+the session logs in ``build/views_h2_base`` and ``build/views_h2_revb``. Both
+commands first ran the layout flow again, because the flow had changed since
+the signed-off routes, so the figures are of the layouts that it rebuilt in
+``build/pnr_base`` and ``build/pnr_revb`` (the second revision's with its die
+at (0, 0)), not of the signed-off ones.
 
-- the abstract's size equals the DEF's die;
-- every DEF pin is in the abstract at the same place, counted from the die's
-  lower-left corner, and every signal pin is in every model;
-- every model marks ``clk_core`` and ``clk_reg`` as clocks and has timing arcs;
-- the abstract leaves TopMetal2 free;
-- every other view exists and is not empty.
+Placement in the top
+--------------------
 
-Corners
--------
+Each revision is placed by its lower-left corner. The abstract has no ORIGIN
+statement, which LEF reads as 0 0, and has ``FOREIGN ova_rx 0 0``. The GDS
+cell, the DEF and the abstract share that frame.
 
-Each model is written in a tool session that loads only its own corner's
-libraries. With several corners loaded, a fast model takes the slow corner's
-clock-to-output delays, which hides hold misses at the top.
+========================  ======================  ======================  ==============================
+revision                  bounding box (um)       notch (um)              notch in the block's frame (um)
+========================  ======================  ======================  ==============================
+base                      2500.32 x 1666.98       833.28 x 555.66         (1667.04, 1111.32) to the corner
+second revision           2500.32 x 1606.50       833.28 x 555.66         (1667.04, 1050.84) to the corner
+========================  ======================  ======================  ==============================
 
-======  ======================  ======================  ==================================
-corner  standard cells          SRAMs                   used for
-======  ======================  ======================  ==================================
-slow    1.08 V, 125 C           1.08 V, 125 C           setup, transition and load limits
-typ     1.20 V, 25 C            1.20 V, 25 C            nominal timing
-fast    1.32 V, -40 C           1.32 V, -55 C           hold
-======  ======================  ======================  ==================================
-
-The kit has no SRAM view at -40 C, so the fast corner pairs the cells' -40 C
-view with the SRAMs' -55 C one, as the layout flow does.
-
-Each model is a single cell ``ova_rx`` in functional mode, timed with
-propagated clocks on the extracted wires. It contains:
-
-- for each clock, the earliest and latest clock-tree latency to the block's
-  registers and macros, the shortest period and the pulse widths;
-- setup and hold checks of every data input against its clock;
-- two clock-to-output arcs for every output, of which the one with an
-  ``sdf_cond`` holds the early times;
-- pin capacitances and transition limits.
-
-The port checks contain the SDC's 5% derates, while the clock-to-output arcs
-and the clock-tree latencies do not. Clock uncertainty is not in the models
-and is left to the top. The models are written without the SDC's
-``set_driving_cell``, because the model would otherwise count the driver into
-every arc from an input, and the top drives the ports with its own cells.
+The second revision is the base less a south strip of 60.48 um. To keep its
+kept pins (west, notch and result pins) and the notch where the base's are,
+its origin goes at the base's origin plus (0, 60.48 um). The result pins on
+the south edge then stand 60.48 um higher than in the base.
 
 Abstract
 --------
 
-The abstract is the bounding rectangle, 2500.32 x 1666.98 um in the base and
-2500.32 x 1606.50 um in the second revision. Metal1 to TopMetal1 are
-obstructed over the whole rectangle, and TopMetal2 is free.
+The abstract gives the L as the outline, in two rectangles on the OVERLAP
+layer, while SIZE stays the bounding box. Metal1 to TopMetal1 are obstructed
+over the same two rectangles, so the notch is free on every layer, and the
+capture block can be placed and routed there from the abstract as delivered.
+TopMetal2 is free over the whole block. A placer that reads only SIZE sees the
+bounding box and must be told that the capture block may stand in the notch.
 
-The abstract must be cut to the L shape before the capture block is placed in
-the notch. The notch is the rectangle from (1667.04, 1111.32) to the die's
-upper right corner, 833.28 x 555.66 um in both revisions, in the block's own
-coordinates. Inside the block it is a placement blockage and a routing
-obstruction on every layer, so the block's wiring keeps clear of it: by 1 um
-on Metal1 to Metal4 and by half the core margin (3.84 um in x, 3.78 um in y)
-on Metal5 and above. The ADC pins stand on the notch's east-facing edge, on
-Metal3, with their centres from y = 1300.32 to 1478.40.
+The ADC pins stand on the notch's east-facing edge (x = 1667.04), on Metal3,
+with their centres from y = 1300.32 to 1478.40 in the base and 1239.84 to
+1417.92 in the second revision.
 
-The second revision's die starts at y = 60.48 in the base's coordinates, and
-its DEF and GDS keep those coordinates. Its abstract keeps them too and puts
-the outline's lower-left corner on the placement point with
-``ORIGIN 0 -60.48``. ``FOREIGN ova_rx 0 0`` places the GDS cell's origin at
-the block's own (0, 0) in both revisions. A tool that ignores ORIGIN would
-place the second revision 60.48 um too high.
+Inside the block the notch is a placement blockage, with Metal1 to Metal4
+obstructed from 1 um inside its edges and Metal5 and above from half the core
+margin outside them. A wire may therefore run in the first micron of the notch
+on Metal1 to Metal4, and ``make check-views`` fails on any wire or via there
+(see below).
 
-Supply pins
------------
+Pins and supply pins
+--------------------
 
-The supply pins are ``VDD`` and ``VSS`` on the block's TopMetal1 straps,
-4 um wide, a pair every 75.6 um from 28 um (33 shapes of VDD and 34 of VSS in
-the base). The top joins them from its TopMetal2 straps by vias alone (a
-macro grid with only ``add_pdn_connect``). Nothing of the block is on
-TopMetal2, which belongs to the top. The SRAMs' supply pins are joined inside
+The block has 222 pins, the 220 signal ports of :doc:`interface` and the two
+supply pins. ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 4 um wide,
+alternating every 37.8 um from a first VSS strap centred at x = 35.68 um (32
+shapes of VDD and 33 of VSS in both revisions). The straps stop short of the
+notch. The top joins them from its TopMetal2 straps by vias alone (a macro
+grid with only ``add_pdn_connect``). The SRAMs' supply pins are joined inside
 the block.
+
+IR drop
+-------
+
+The specification's static IR drop limit of 3% per rail is shared between
+levels, because their drops add. The block keeps 1% from its TopMetal1 supply
+pins to the cells, measured at sign-off with ideal supplies at those pins:
+0.16% in the base and 0.07% in the second revision in the last full sign-off
+runs (``signoff run signoff/ova_rx.toml`` and ``signoff run
+signoff/ova_rx_revb.toml``, reports in ``build/signoff_base`` and
+``build/signoff_revb``, run record "Sign-off: both outline revisions"). The
+top may use 2% from its bumps or pads to the block's TopMetal1 supply pins, at
+every pin.
 
 Clocks and ports
 ----------------
@@ -127,10 +126,29 @@ clk_reg   40 ns (25 MHz)      1.0 ns             0.05 ns
 The two clocks are asynchronous. Every crossing between them is bounded
 inside the block by ``set_max_delay`` with ``-ignore_clock_latency``.
 
-The port budgets of the functional SDC are the time that the top may use
-outside the block. Each is counted from the mean clock arrival at the block's
-registers, not from the clock port, so the top's clock tree must allow for
-the latency that the models give.
+The clock latencies below are the routed database's propagated clocks on the
+extracted wires. The mean is over the rising-edge registers, with the SDC's
+``sg13g2_buf_4`` driving the clock port, as the port budgets count it
+(``logs/func.log``). The earliest and latest are the functional models'
+clock-tree paths to registers and macros, from the port at 0 ns input
+transition.
+
+=========  ======  ==============  =================  ==============  =================
+revision   corner  clk_core mean   clk_core earliest  clk_reg mean    clk_reg earliest
+                   (ns)            to latest (ns)     (ns)            to latest (ns)
+=========  ======  ==============  =================  ==============  =================
+base       slow    1.725           0.836 to 1.936     1.035           0.963 to 0.981
+base       typ     1.085           0.537 to 1.213     0.689           0.645 to 0.656
+base       fast    0.719           0.365 to 0.793     0.483           0.456 to 0.464
+revb       slow    1.692           0.591 to 1.985     1.102           1.018 to 1.042
+revb       typ     1.071           0.398 to 1.300     0.719           0.672 to 0.687
+revb       fast    0.712           0.285 to 0.900     0.496           0.469 to 0.479
+=========  ======  ==============  =================  ==============  =================
+
+The port budgets are the time that the top may use outside the block. Each
+counts from the clock arrival at one reference register, the one nearest the
+mean arrival (see "Constraints"), not from the clock port, so the top's clock
+tree must allow for that latency.
 
 ====================================================  ========  ============  ============
 ports                                                 clock     input (ns)    output (ns)
@@ -147,43 +165,213 @@ the other ``m_res_*``                                 clk_core                0.
 ``scan_out[7]``                                       clk_reg                 0.0 to 16.0
 ====================================================  ========  ============  ============
 
-The budgets of 3.846 ns and 16.0 ns are 0.4 of the clock's period.
-
-Sign-off drives every input with an ``sg13g2_buf_4`` and loads every output
-with 20 fF.
+The budgets of 3.846 ns and 16.0 ns are 0.4 of the clock's period. In the
+shift mode every port has 20 ns (0.4 of 50 ns). The SDC drives every input
+with an ``sg13g2_buf_4`` and loads every output with 20 fF.
 
 Each reset port also reaches the synchronizer of the other clock domain.
 ``rst_core_n`` must reach the clk_reg synchronizer within 13.461 ns, and
 ``rst_reg_n`` the clk_core synchronizer within 25.615 ns (the port's budget
-plus one clk_core period), with no hold check. The models leave out
-exceptions given with ``-to`` or ``-through``, so they check each reset
-against the other clock like an ordinary input, which is tighter than the SDC.
+plus one clk_core period), with no hold check.
 
-Modes
------
+Constraints
+-----------
 
-- ``func``: ``scan_en`` and ``test_mode`` are held at 0. The models are of this
-  mode, and in them ``scan_en``, ``test_mode`` and the six unread padding bits
-  of ``s_adc_tdata`` (14, 15, 30, 31, 46, 47) have no arcs.
-- ``shift``: ``scan_en`` and ``test_mode`` are held at 1, both clocks run at
-  50 ns (20 MHz), and every port has a budget of 20 ns. There is no model of
-  this mode, so the top times it flat from ``ova_rx_shift.sdc`` with the
-  netlist and the SPEF.
+The delivered SDC files hold plain SDC commands, which any timer reads alone.
+They follow from the project's constraints as sign-off reads them:
+``ova_rx_func.sdc`` from ``constraints/ova_rx_func.sdc`` and
+``ova_rx_shift.sdc`` from ``constraints/ova_rx_shift.sdc``. Each is written in
+one session on the routed database, with the clock tree marked as built
+(``::clock_tree_built`` at 1), the Liberty files and the SPEF of all three
+corners loaded, the project's SDC read, and then ``write_sdc``. The project's
+SDC works out the reference register as it is read, and ``write_sdc`` gives it
+as ``-reference_pin`` of every ``set_input_delay`` and ``set_output_delay``.
+With the three corners loaded the reference is the register whose clock
+arrival lies nearest the mean at every corner.
 
-Not delivered or not yet checked
---------------------------------
+=========  ========  ==============================================
+revision   clock     reference pin (both modes)
+=========  ========  ==============================================
+base       clk_core  ``u_phase_tracker.u_cordic.xs[2][15]$_DFF_P_/CLK``
+base       clk_reg   ``u_reg_port.reg_rdata[6]$_DFF_PN0_/CLK``
+revb       clk_core  ``u_phase_tracker.u_cordic.zs[2][10]$_DFF_P_/CLK``
+revb       clk_reg   ``u_reg_port.grid_step[1]$_DFFE_PN0P_/CLK``
+=========  ========  ==============================================
 
-- There is no timing model of the shift mode, no power model and no CDL
-  netlist for a top-level LVS.
-- The SPEF is one extraction with the kit's rules, and every corner's model
-  is timed on it, as sign-off times every corner on one extraction. Sign-off
-  sets its own via resistances, so its SPEF differs from ours in the via
-  resistors (net capacitances agreed within 2% on the nets compared).
-- No top-level timing has been compared between the models and the flat
-  netlist with its SPEF.
+The pins are from ``logs/func.log`` and ``logs/shift.log`` of each revision's
+views, and a new route will give others. Note that ``write_sdc`` names the
+slow corner's library in ``set_driving_cell`` when several corners are
+loaded. The flow takes that name out, so that a timer with only another
+corner's library loaded finds ``sg13g2_buf_4`` in its own.
+
+Parasitics and models
+---------------------
+
+The SPEF files come from one extraction with the kit's rules, as sign-off
+extracts. The slow and fast files are copies of the typical one whose
+capacitance is scaled by 1.12 and 0.88 in the ``*C_UNIT`` line, exactly as
+sign-off scales its parasitics. A reader that ignores that line times every
+corner on the typical wires.
+
+======  ======================  ======================  =====================  =============================
+corner  standard cells          SRAMs                   capacitance (C_UNIT)   models
+======  ======================  ======================  =====================  =============================
+slow    1.08 V, 125 C           1.08 V, 125 C           1.12 pF                functional, scan shift
+typ     1.20 V, 25 C            1.20 V, 25 C            1 pF                   functional
+fast    1.32 V, -40 C           1.32 V, -55 C           0.88 pF                functional, scan shift
+======  ======================  ======================  =====================  =============================
+
+The kit has no SRAM view at -40 C, so the fast corner pairs the cells' -40 C
+view with the SRAMs' -55 C one, as the layout flow does. The cells' Liberty
+files are the flow platform's, which sign-off reads.
+
+Each model is a single cell ``ova_rx``, written in a tool session that loads
+only its own corner's libraries and its own corner's SPEF. With several
+corners loaded, a fast model takes the slow corner's clock-to-output delays,
+which hides hold misses at the top. The functional models are written from
+``ova_rx_func.sdc`` and the scan shift models from ``ova_rx_shift.sdc``, the
+delivered files, so that they count from the same reference registers. Their
+copies (``work/ova_rx_<mode>_model.sdc``) leave out ``set_driving_cell``,
+because the model would otherwise count the driver into every arc from an
+input, and the top drives the ports with its own cells. Each model contains:
+
+- for each clock, the earliest and latest clock-tree latency to the block's
+  registers and macros, the shortest period and the pulse widths;
+- setup and hold checks of every data input against its clock;
+- two clock-to-output arcs for every output, of which the one with an
+  ``sdf_cond`` holds the early times;
+- pin capacitances and transition limits.
+
+The port checks contain the SDC's 5% derates, while the clock-to-output arcs
+and the clock-tree latencies do not. Clock uncertainty is not in the models
+and is left to the top. In the functional models ``scan_en``, ``test_mode``
+and the six unread padding bits of ``s_adc_tdata`` (14, 15, 30, 31, 46, 47)
+have no arcs. The models leave out exceptions given with ``-to`` or
+``-through``, so they check each reset against the other clock like an
+ordinary input, which is tighter than the SDC. The shift models have both
+clocks at 50 ns with ``scan_en`` and ``test_mode`` held at 1.
+
+Netlist for LVS
+---------------
+
+``ova_rx.cdl`` is written from the routed database and holds one subcircuit,
+``ova_rx``, whose ports are the abstract's 222 pins, ``VDD`` and ``VSS``
+included. Its instances refer to the kit's netlists by ``.INCLUDE`` of their
+paths under ``$PDK_ROOT`` (``/opt/pdk`` where the views were built), which the
+top must change if its kit lies elsewhere:
+
+- ``ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl``;
+- ``ihp-sg13g2/libs.ref/sg13g2_sram/cdl/<macro>.cdl`` for the three SRAM
+  macros.
+
+Nothing of the kit is copied. Every cell whose subcircuit in the kit has a
+device is an instance, the antenna diodes (``sg13g2_antennanp``) and tie
+cells included, and decap cells would be too (the block has none, and the
+kit has no tap cells). Only the fill cells ``sg13g2_fill_1``, ``_2``, ``_4``
+and ``_8`` are left out, because their subcircuits hold no device (63,109
+instances in the base, 49,902 in the second revision). The netlists have
+57,228 instances (base) and 57,577 (second revision) of 59 cells.
+
+Note that the three SRAM netlists each define the same 42 ``RSC_IHPSG13_*``
+subcircuits. Netgen reads the netlist and renames the repeated definitions.
+KLayout's SPICE reader stops at the second definition, and it reads none of
+the kit's SRAM netlists alone either, because of the CDL ``/`` before their
+subcircuit names. A top whose LVS runs in KLayout must treat the SRAMs as
+black boxes, as sign-off's LVS of the block does.
+
+Checks
+------
+
+``make check-views`` (``check-views-base``, ``check-views-revb``) runs
+``scripts/check_views.py`` on the views against the routed DEF and fails on
+any difference:
+
+- the DEF's die starts at (0, 0), the abstract has no ORIGIN but 0 0, and
+  FOREIGN is at 0 0;
+- the abstract's size equals the die, and every DEF pin is in the abstract
+  with its shapes at the same place;
+- the notch is the DEF's placement blockage at the die's upper right corner,
+  has no row in it, and is as large as the flow settings say
+  (``notch_width``, ``notch_height``);
+- the OVERLAP outline lies inside the die, stays out of the notch and covers
+  exactly the L;
+- no obstruction and no pin shape of the abstract enters the notch, and
+  TopMetal2 has no obstruction;
+- no component origin, wire or via of the routed DEF lies inside the notch;
+- there is a SPEF for each corner, each names the block, and the capacitance
+  units fall from slow to typ to fast;
+- the delivered SDC files hold only SDC commands and object queries, with no
+  ``source``, no other Tcl command, no variable, no argument expansion, no
+  path under ``/opt`` and no library named in ``set_driving_cell``;
+- the SPICE netlist's ports equal the abstract's pins, it defines no
+  subcircuit besides the block, every ``.INCLUDE`` exists under
+  ``$PDK_ROOT``, and every instance names a subcircuit of the included files
+  with as many nodes as it has ports;
+- every signal pin is in every model, and every model marks ``clk_core`` and
+  ``clk_reg`` as clocks and has timing arcs;
+- every other view exists and is not empty.
+
+The views of both revisions pass all of these (``make check-views-base`` and
+``make check-views-revb`` with ``VIEWS_PREFIX=build/views_h2_``).
+
+Models against flat timing
+--------------------------
+
+``make check-models-base`` and ``make check-models-revb`` compare the models
+in ``build/views_<revision>/`` with flat timing of the same views, and ``make
+signoff`` runs them after the views' check. ``scripts/check_models.py`` runs
+one OpenSTA session (``scripts/flat_ports.tcl``) for each mode and corner that
+has a model. It reads the routed netlist, the corner's SPEF, the flow
+platform's cell Liberty with the SRAM views of the corner, and the mode's SDC
+without ``set_driving_cell``, as the models are written.
+
+Every input starts at 0 ns against each clock in turn. Its setup figure is
+the worst data arrival at the endpoints it reaches, less the capture clock
+latency, plus the setup or recovery time, and its hold figure is the capture
+latency plus the hold or removal time, less the earliest arrival. Both keep
+the SDC's derates, as the models' checks do. The clock-to-output figures are
+the latest and earliest arrival at each output from the clock edge at the
+port, without derates, because the models' clock-to-output arcs have none.
+Inputs have no transition and outputs no load, and each model table is read
+at the same point (zero slew, and the pin's own capacitance for outputs). The
+exceptions that name a reset port are left out on both sides, and
+``compare.txt`` lists what was left out. Only that table point is compared,
+not the tables' other slews and loads.
+
+The check fails when an arc differs by more than 15 ps, when an arc or port is
+on one side only, when a model in the folder is not compared, or when a
+session does not end cleanly. The models differ from flat timing by up to
+12 ps, all on the pessimistic side and on the long ``reg_rdata`` and
+``scan_out`` paths, while a Liberty of another revision moves arcs by 25 to
+150 ps and a model that loses an output's wire is about 90 ps off. A copy of
+the base's slow model with 30 ps added to one setup arc of ``reg_we`` failed
+the check on that arc alone.
+
+=========  ======  ===========  ============================================
+revision   corner  worst (ps)   arc
+=========  ======  ===========  ============================================
+base       slow    +11.5        ``reg_rdata[31]`` rise from ``clk_reg``
+base       typ     +4.1         ``scan_out[3]`` rise from ``clk_core``
+base       fast    +2.6         ``reg_wdata[8]`` hold, fall, ``clk_reg``
+revb       slow    +10.7        ``scan_out[0]`` rise from ``clk_core``
+revb       typ     +4.6         ``scan_out[0]`` rise from ``clk_core``
+revb       fast    +3.5         ``scan_out[3]`` rise from ``clk_core``
+=========  ======  ===========  ============================================
+
+These are the functional and shift models together (``compare.txt`` of
+``make check-models-<revision>`` on the views named above).
+
+Not delivered or not checked
+----------------------------
+
+- There is no power model, and no typical-corner model of the shift mode.
+- The check reads the SDC files' commands, and does not load them into
+  another timer. The models' sessions read them in the layout tool.
+- The check of the layout in the notch reads the centre lines of the wires
+  and the vias' positions, and not their widths or enclosures. It reads
+  component origins, not their outlines.
+- No tool at the top has yet placed the block from the OVERLAP outline with
+  the capture block in the notch.
 - The antenna figures in the abstract come from the layout tool and have not
   been checked against the kit's antenna deck at a top level.
-- ``make views-base``, ``make views-revb`` and their checks have been run on
-  the signed-off layouts of both revisions (``runs/signoff_2.rst``), and the
-  checks passed. The second revision's ORIGIN has not been read back by a
-  top-level tool.
+- The SPICE netlist has not been through LVS at a top level.

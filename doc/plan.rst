@@ -679,5 +679,35 @@ the L-shaped utilization and pin sides (``scripts/check_floorplan.py``),
 the kept pins of the second revision (``scripts/compare_pins.py``), the clock
 arrival at the port registers (``scripts/clock_report.tcl``) and the hand-off
 views against the routed layout (``scripts/check_views.py``). ``make
-signoff-base`` and ``make signoff-revb`` run all of them and then the command
-in full, from the sources to the GDS of each revision.
+signoff`` rebuilds and signs off the base and then the second revision, each
+from the sources to the GDS, with all of them and then the command in full,
+and fails if either revision fails. ``make signoff-base`` and ``make
+signoff-revb`` do one revision. Each die area is held to its outline as a goal
+of the specification's limits (at most 4,168,000 um2 for the base and
+4,016,800 um2 for the second revision).
+
+The flow times the layout as sign-off does. Each extraction runs in OpenROAD
+with the kit's rules, the capacitance is scaled by 1.12 at the slow corner and
+0.88 at the fast one, and the cells are read from the flow platform's Liberty,
+which sign-off reads too. ``make flow-timing`` times each mode at each corner
+in a session of its own, and after each sign-off run ``make compare-timing``
+fails where a worst setup or hold slack is more than 50 ps from sign-off's.
+
+Supply drop
+-----------
+
+The specification allows a static drop of 3% on each rail, and the drops of
+the levels add. We share it as follows:
+
+=====================================================  ==========  ==========
+share                                                  of supply   at 1.2 V
+=====================================================  ==========  ==========
+block: TopMetal1 supply pins to the cells               1.0%        12 mV
+top: bumps or pads to the block's TopMetal1 pins        2.0%        24 mV
+=====================================================  ==========  ==========
+
+The block's share is measured at sign-off with ideal supplies at its TopMetal1
+pins, so it holds only if the top connects every one of those pins. The top may use up to 2% at every supply pin of the block, measured in
+its own analysis with the block's current (the block's power at sign-off). The
+block's own figure stays well inside its share (see the README's targets
+table for the run), and the rest of its 1% is kept for a change of workload.
