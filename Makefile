@@ -46,6 +46,15 @@ equiv: $(SYNTH_NETLIST)
 	@python3 scripts/design_field.py $(DESIGN) files > $(EQ_DIR)/files.txt
 	$(EQUIV_RUN) $(NETLIST) $(EQ_DIR) $(TOP) $(EQ_DIR)/files.txt
 
+# MUTANT PROOF
+# Proves that the mutation of the input stage in MUTANT changes no output of
+# the block, by k-induction over the front end
+MUTANT ?= tests/mutant/held_state_on_accept.patch
+
+.PHONY: mutant-proof
+mutant-proof:
+	bash tests/mutant/prove.sh $(MUTANT) build/mutant_proof
+
 # CI
 # The sign-off command's own checks of the sources, the model's self-checks,
 # the Python unit tests, then the flow through placement with its checks

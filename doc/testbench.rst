@@ -223,9 +223,21 @@ the same counters for ``reset_core``, ``restart``, ``lowlevel`` and
 
 Sign-off's mutation check catches 29 of the 30 mutants drawn over all modules
 and 20 of 20 in control logic. The survivor forces the state held from a
-dropped word's first-word marker to 0 once the next word is accepted. That
-word has already taken the state by then, and the held state is used again
-only after another dropped marker has set it, so no port can show the change.
+dropped word's first-word marker to 0 whenever a word is accepted. The input
+stage then gives another ``word_state``, but only on words without a
+first-word marker, and span control reads the state only with a start event,
+which only a marked word gives. ``make mutant-proof`` shows this in three
+k-induction proofs on pairs of copies that power up in the same state. The
+input stage faces its mutant on the same inputs, and two copies of the
+tracker with the resampler, and of span control, are fed inputs that differ
+at most in such a state. That the rest of the block reads only the outputs
+that each pair must agree on, and that the three steps compose, is argued
+from the RTL and not machine-checked, so the survivor stays listed as a
+weakness in the README. All three proofs passed in the run in ``build/mutant_proof`` (3.4 minutes). The same job fails
+on a second mutant that loses the state as the marked word is dropped
+(``MUTANT=tests/mutant/held_state_on_drop.patch``), which also fails the
+``markers`` run. The equivalence checker gave no answer on the survivor, on
+the whole block or on the front end alone.
 
 Options
 -------
