@@ -42,13 +42,10 @@ file                            contents
 The flow writes the views only for a die whose lower-left corner is at
 (0, 0), and stops otherwise (``views: the die starts at ...``).
 
-The figures below come from ``make views-base VIEWS_PREFIX=build/views_h2_``
-and ``make views-revb VIEWS_PREFIX=build/views_h2_``, read from the views and
-the session logs in ``build/views_h2_base`` and ``build/views_h2_revb``. Both
-commands first ran the layout flow again, because the flow had changed since
-the signed-off routes, so the figures are of the layouts that it rebuilt in
-``build/pnr_base`` and ``build/pnr_revb`` (the second revision's with its die
-at (0, 0)), not of the signed-off ones.
+The figures below come from the views that the release run built (``make
+signoff`` from a clean checkout of ``ed571eb``, ``runs/signoff_3.rst``), read
+from the views and the session logs in ``build/views_base`` and
+``build/views_revb``.
 
 Placement in the top
 --------------------
@@ -104,14 +101,12 @@ IR drop
 -------
 
 The specification's static IR drop limit of 3% per rail is shared between
-levels, because their drops add. The block keeps 1% from its TopMetal1 supply
-pins to the cells, measured at sign-off with ideal supplies at those pins:
-0.16% in the base and 0.07% in the second revision in the last full sign-off
-runs (``signoff run signoff/ova_rx.toml`` and ``signoff run
-signoff/ova_rx_revb.toml``, reports in ``build/signoff_base`` and
-``build/signoff_revb``, run record "Sign-off: both outline revisions"). The
-top may use 2% from its bumps or pads to the block's TopMetal1 supply pins, at
-every pin.
+levels, because their drops add (``doc/plan.rst``, section "Supply drop").
+The block keeps 1% from its TopMetal1 supply pins to the cells, measured at
+sign-off with ideal supplies at those pins: 0.084% (1.0 mV) in the base and
+0.083% in the second revision in the release run. The top may use 2% (24 mV
+at 1.2 V) from its bumps or pads to the block's TopMetal1 supply pins, at
+every pin, and must connect every one of them.
 
 Clocks and ports
 ----------------
@@ -311,8 +306,7 @@ any difference:
   ``clk_reg`` as clocks and has timing arcs;
 - every other view exists and is not empty.
 
-The views of both revisions pass all of these (``make check-views-base`` and
-``make check-views-revb`` with ``VIEWS_PREFIX=build/views_h2_``).
+The views of both revisions pass all of these in the release run.
 
 Models against flat timing
 --------------------------
@@ -359,7 +353,7 @@ revb       fast    +3.5         ``scan_out[3]`` rise from ``clk_core``
 =========  ======  ===========  ============================================
 
 These are the functional and shift models together (``compare.txt`` of
-``make check-models-<revision>`` on the views named above).
+``make check-models-<revision>`` in the release run).
 
 Not delivered or not checked
 ----------------------------

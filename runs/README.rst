@@ -182,6 +182,36 @@ did not produce the figure.
      - 0
      - 0.892
      - ``route_4.rst``, ``signoff_2.rst``
+   * - base, flow timed as sign-off
+     - 48,341 cells
+     - sign-off
+     - +0.411
+     - 0
+     - +0.052
+     - none over real capacity
+     - 0
+     - 0.884
+     - ``route_5.rst``
+   * - second revision, own frame
+     - 48,341 cells
+     - sign-off
+     - +0.142
+     - 0
+     - +0.053
+     - none over real capacity
+     - 0
+     - 0.884
+     - ``route_5.rst``
+   * - release 1.0, both revisions
+     - 48,341 cells
+     - sign-off
+     - +0.411, +0.142
+     - 0
+     - +0.052, +0.053
+     - none over real capacity
+     - 0
+     - 0.884
+     - ``signoff_3.rst``
 
 The CI placements differ from the first ones by ``repair_timing
 -skip_pin_swap``, without which the proof of the placed netlist against the
@@ -208,3 +238,8 @@ rows are full sign-off runs of the layouts that ``make route`` and ``make
 route-revb`` build at commit ``48509a5``; their overflow column counts gcell
 edges over their real track capacity (69 edges of the base exceed the
 adjusted capacity and still have free tracks).
+
+The rows of ``route_5.rst`` are full sign-off runs of the layouts routed with
+the flow of commit ``147f4ae``, which failed only the RTL check, on a loaded
+machine, and passed it alone. The release row is the clean-checkout ``make
+signoff`` of ``ed571eb``, which rebuilt the same two layouts byte for byte.

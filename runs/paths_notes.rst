@@ -4,8 +4,8 @@ Worst paths and a faster clock
 Both outline revisions meet the 9.615 ns period of ``clk_core``, and in both
 the worst setup paths carry the read data of an SRAM wrapper into the first
 stage of the transform engine's butterfly. The figures below come from the
-sign-off runs of the layouts of commit 2c14652 and from the worst-path
-excerpts of those runs. They are in ns at the slow corner in the functional
+release run's sign-off of both revisions (``signoff_3.rst``) and from the
+worst-path excerpts of that run. They are in ns at the slow corner in the functional
 mode unless stated. Slacks beyond the excerpts' worst three are the endpoint
 slacks that the same runs wrote to their ``sta.tsv``. Places are in each
 revision's own frame, so a place in the second revision reads 60.48 um lower

@@ -3,35 +3,35 @@ ova_rx,bench_point_cycles,24
 ova_rx,bench_span_cycles,148976
 ova_rx,bench_span_from_ns,244336
 ova_rx,bench_span_to_ns,1.67673e+06
-ova_rx,cell_area_um2,884498
+ova_rx,cell_area_um2,884315
 ova_rx,core_area_um2,4.10481e+06
 ova_rx,die_area_um2,4.16798e+06
 ova_rx,excepted_endpoints,682
 ova_rx,exceptions,16
-ova_rx,hold_slack_ns,0.082832
+ova_rx,hold_slack_ns,0.051521
 ova_rx,max_delays_ns,48.691
 ova_rx,period_ns,9.615
-ova_rx,power_mw,57.5618
-ova_rx,setup_slack_ns,0.199091
+ova_rx,power_mw,56.5002
+ova_rx,setup_slack_ns,0.411144
 ova_rx,span_cycles_over_jones,99824
 ova_rx,synth_cells,48325
 ova_rx,timed_endpoints,31462
-ova_rx,wire_length_um,3.32954e+06
+ova_rx,wire_length_um,3.31076e+06
 ova_rx_revb,bench_point_cycles,24
 ova_rx_revb,bench_span_cycles,148976
 ova_rx_revb,bench_span_from_ns,244336
 ova_rx_revb,bench_span_to_ns,1.67673e+06
-ova_rx_revb,cell_area_um2,892024
+ova_rx_revb,cell_area_um2,884357
 ova_rx_revb,core_area_um2,3.95452e+06
 ova_rx_revb,die_area_um2,4.01676e+06
 ova_rx_revb,excepted_endpoints,682
 ova_rx_revb,exceptions,16
-ova_rx_revb,hold_slack_ns,0.095231
+ova_rx_revb,hold_slack_ns,0.052516
 ova_rx_revb,max_delays_ns,48.691
 ova_rx_revb,period_ns,9.615
-ova_rx_revb,power_mw,57.0185
-ova_rx_revb,setup_slack_ns,0.152321
+ova_rx_revb,power_mw,56.6186
+ova_rx_revb,setup_slack_ns,0.141791
 ova_rx_revb,span_cycles_over_jones,99824
 ova_rx_revb,synth_cells,48325
 ova_rx_revb,timed_endpoints,31462
-ova_rx_revb,wire_length_um,3.33519e+06
+ova_rx_revb,wire_length_um,3.29549e+06
