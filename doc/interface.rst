@@ -124,17 +124,45 @@ address    name            access  reset        function
 ``0x012``  ``SKIPPED``     r       0            skipped sweeps
 ``0x013``  ``ABANDONED``   r       0            abandoned spans
 ``0x014``  ``SPANS``       r       0            completed spans
+``0x015``  ``CLIPPED``     r/wc    0            accepted ADC words with an end code (release 1.1 only, see below)
 =========  ==============  ======  ===========  =====================================================================================
 
 - ``GRID_START`` must be at least one turn (0x0001_0000). The first word
   keeps only its wrapped phase, below one turn, so a smaller start can lie
   behind it and its crossing is then lost as a grid overrun.
 - Counters are 16 bits, saturate at 0xFFFF, and are cleared only by the core
-  reset. Reads of them always succeed.
+  reset, ``CLIPPED`` also by a write. Reads of them always succeed.
 - ``IDLE`` is 1 when ``RUN`` is 0 and no span is in progress.
   ``CORE_RESET`` is 1 while the core is in reset; ``IDLE`` then reads 0.
   ``STATUS`` reads always succeed.
 - Wider fields ignore the upper bits of a write. Unused bits read zero.
+
+Clipped words
+~~~~~~~~~~~~~
+
+``CLIPPED`` is added by ECO 1 and stands in release 1.1, in the levels
+``ova_rx_eco1`` and ``ova_rx_revb_eco1``. In release 1.0 (``ova_rx`` and
+``ova_rx_revb``) address ``0x015`` is unused: it reads zero and ignores writes.
+
+- It counts accepted ADC words in which at least one of the three channels
+  holds an end code of its 14-bit range, ``0x2000`` (-8192) or ``0x1FFF``
+  (+8191). A word with several such channels counts once. Dropped words are
+  never counted.
+- Every accepted word counts, also outside a sweep, while ``RUN`` is 0, while
+  spans are skipped or abandoned, and the first word after a stop or a reset.
+  The count describes the stream, not a span.
+- A word is sampled into the input registers at one ``clk_core`` edge, sets
+  the clip pulse at the next, and is added to the count at the one after.
+- Any write to ``CLIPPED`` clears it, whatever the data and whether or not
+  the receiver is idle. A word whose clip pulse is high in the cycle in which
+  the core performs the clear is counted after it, so the register then
+  reads 1.
+- It saturates at 0xFFFF. A saturated count still shows that the span clipped,
+  and a write clears it as at any other count.
+- The core reset clears it. The register-side reset does not, and the
+  register side's copy of its file after either reset does not write it.
+  While the core is in reset a write has no effect and sets ``ACCESS_ERR``,
+  as every access does.
 
 Tables
 ~~~~~~
@@ -154,11 +182,15 @@ case                                           outcome
 =============================================  ==============================================================
 write to ``CTRL``, any time                    always performed; clearing ``RUN`` lets the span in progress finish
 read of ``STATUS`` or a counter, any time      always performed
+write to ``CLIPPED``, any time                 always performed; the count goes to 0
+write to ``CLIPPED`` with a clipped word       the word is counted after the clear, so the count is 1
 write of ``STATUS`` bit 1                      clears ``ACCESS_ERR``
 configuration or table access while not idle   ``reg_ack`` given, no effect, a read returns 0, ``ACCESS_ERR`` set
 any access while the core is in reset          ``reg_ack`` given at once, no effect, read returns 0, ``ACCESS_ERR`` set (``STATUS`` reads aside)
 access in flight at a core reset               ``reg_ack`` given with no effect, ``ACCESS_ERR`` set
 access in flight at a register-side reset      no ``reg_ack``; performed at most once (see :doc:`plan`)
+write to ``CLIPPED`` at a core reset           ``reg_ack`` given, ``ACCESS_ERR`` set; the reset clears the count
+write to ``CLIPPED`` at a register-side reset  no ``reg_ack``; the count is cleared or not, and goes on counting
 configuration write and a span start           the span uses the configuration from its first cycle; writes are refused while it runs
 two words one cycle apart                      the second is dropped and counted, its markers act
 first word while a sweep is open               the open sweep ends, then the new one starts

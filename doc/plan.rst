@@ -121,6 +121,35 @@ accepted word is dropped and counted, but its markers still act:
 The stream counts as stopped after 64 consecutive cycles without an accepted
 word. The next accepted word is a restart.
 
+Clipped words (ECO 1, release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A detector driven into its ADC's end codes spoils every Jones matrix of its
+sweep, and nothing else at the ports shows it. Release 1.1 adds the counter
+``CLIPPED`` (``0x015``, :doc:`interface`) for the host to read before and after
+a span. It is made as an ECO on the routed layouts of release 1.0, in the levels
+``ova_rx_eco1`` (base) and ``ova_rx_revb_eco1`` (second revision). Release 1.0
+(``ova_rx``, ``ova_rx_revb``) has no such counter.
+
+- ``adc_input`` compares the input registers of each accepted word with
+  ``0x2000`` and ``0x1FFF`` on all three channels and registers the result as
+  the one-cycle pulse ``clipped``, one cycle after the accept, beside
+  ``dropped``. A dropped word gives no pulse.
+- ``cfg_bridge`` counts the pulse in ``count_clipped`` beside the other
+  counters, 16 bits, saturating at 0xFFFF. Its counter decode covers
+  ``0x010`` to ``0x015``. A write to ``0x015`` is performed in the access's
+  execute cycle whether or not the receiver is idle, as a ``CTRL`` write is,
+  and loads the count with the pulse of that cycle (0 or 1).
+- The core reset clears the count and the pulse. ``reg_down`` does not touch
+  them, and the register side's forced copies never address ``0x015``.
+- ``ova_rx`` joins the pulse to the bridge. No port changes.
+
+The change adds 17 flip-flops. Each is clocked from a leaf of the ungated
+``clk_core`` tree that already clocks its neighbours (``u_adc_input.in_valid``
+and ``u_cfg_bridge.count_dropped``). A leaf behind the front end's gate
+(``pipe_clk``) would stop after 64 idle cycles and miss the first word of
+every restart. The ECO itself is described in :doc:`integration`.
+
 Phase tracker (``phase_tracker``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -556,6 +585,7 @@ signal              dir    bits  meaning
 ``ev_state``        out    1     polarization state of the new sweep
 ``ev_ready``        out    1     the tracker was ready at the first word
 ``dropped``         out    1     one dropped ADC word (pulse)
+``clipped``         out    1     an accepted word with an end code (pulse, release 1.1)
 ==================  =====  ====  ===========================================
 
 Record writer (``record_writer``)
