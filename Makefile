@@ -70,3 +70,4 @@ FORCE:
 include flow/backend.mk
 include flow/views.mk
 include flow/models.mk
+include flow/eco.mk

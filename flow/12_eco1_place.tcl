@@ -1,0 +1,365 @@
+source [file join [file dirname [info script]] eco1.tcl]
+
+load_corners start
+set block [block]
+set dbu [$block getDbUnitsPerMicron]
+
+# START CELLS
+# The fill goes first, since the 1.0 layout has a filler in every empty site.
+remove_fillers
+set file [open $start_cells w]
+foreach inst [$block getInsts] { puts $file [$inst getName] }
+close $file
+set file [open $touched_file w]
+close $file
+
+# THE COPY
+# Lists of the new registers, the changed registers and the copied gates,
+# written from the patched netlist by scripts/eco_cones.py
+source $build_dir/cones.tcl
+
+# A net of the routed database that already carries a value is taken where
+# it has room for one more load, nearest to the cell's first placed pin.
+set new_nets {}
+proc eco_net {reference} {
+  global new_nets fanout_limit
+  lassign $reference kind value
+  if {$kind eq "new"} {
+    set name [db_name $value]
+    if {![dict exists $new_nets $name]} {
+      set net [[block] findNet $name]
+      if {$net ne "NULL"} { error "new net $name exists already" }
+      dict set new_nets $name [odb::dbNet_create [block] $name]
+    }
+    return [dict get $new_nets $name]
+  }
+  set best ""
+  foreach name $value {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} { error "routed net $name not found" }
+    if {[loads $net] < $fanout_limit && ($best eq "" || [loads $net] < [loads $best])} {
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "every routed copy of [lindex $value 0] has $fanout_limit loads" $value
+    error "no net with room"
+  }
+  return $best
+}
+
+set created {}
+foreach entry [concat $eco_cells $eco_registers] {
+  lassign $entry name master_name pins
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
+  lappend created $inst
+  foreach pin $pins {
+    lassign $pin pin_name kind value
+    [$inst findITerm $pin_name] connect [eco_net [list $kind $value]]
+  }
+}
+puts "eco: [llength $created] cells created, [dict size $new_nets] new nets"
+
+# CHANGED REGISTERS
+set replaced {}
+foreach entry $eco_changed {
+  lassign $entry name pin reference
+  set term [[find_inst $name] findITerm $pin]
+  set old [$term getNet]
+  $term disconnect
+  $term connect [eco_net $reference]
+  dict set replaced [$old getName] $old
+}
+add_touched $replaced
+
+# REPLACED LOGIC
+# Gates whose outputs no longer reach a load go, back to the registers,
+# ports and macros; antenna diodes on their nets go with them.
+set removed {}
+set work [dict keys $replaced]
+while {[llength $work]} {
+  set next {}
+  foreach name $work {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [loads $net] > 0 || [llength [$net getBTerms]]} { continue }
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [is_flop $inst] || ([$master getName] in $clock_gate_cells)} { continue }
+      foreach term [$inst getITerms] {
+        set input [$term getNet]
+        if {[$term isInputSignal] && $input ne "NULL" && ![$input isSpecial]} { lappend next [$input getName] }
+      }
+    }
+    foreach term [$net getITerms] {
+      lappend removed "[[$term getInst] getName] [[[$term getInst] getMaster] getName]"
+      odb::dbInst_destroy [$term getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+  set work [lsort -unique $next]
+}
+set file [open $build_dir/reports/eco1_removed.txt w]
+foreach line $removed { puts $file $line }
+close $file
+puts "eco: [llength $removed] cells of the replaced logic removed"
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell starts at the mean of its placed neighbours' pins, passing
+# over the copy until every cell has a place, then legalization moves only
+# new cells into free sites.
+set placed {}
+set pending $created
+set rounds 0
+while {[llength $pending] && $rounds < 50} {
+  set left {}
+  foreach inst $pending {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} { continue }
+        if {[lsearch -exact $pending $neighbour] >= 0 && ![dict exists $placed $neighbour]} { continue }
+        lassign [inst_center $neighbour] x y
+        incr xs $x
+        incr ys $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend left $inst
+      continue
+    }
+    $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+  }
+  set pending $left
+  incr rounds
+}
+if {[llength $pending]} {
+  flow_fail "new cells with no placed neighbour" [lmap inst $pending {$inst getName}]
+  error "placement"
+}
+settle_new_cells $created
+legalize_new_cells
+
+# CLOCK LEAVES
+# A leaf is ungated when the path from its driver up to the clk_core port
+# passes no clock gate. The neighbours' own leaves must be so.
+proc ungated_leaf {net} {
+  set seen 0
+  while {$net ne "NULL" && $seen < 64} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core"}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] in $::clock_gate_cells} { return 0 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+    incr seen
+  }
+  return 0
+}
+
+foreach neighbour {{u_adc_input.in_valid$_DFF_PN0_} {u_cfg_bridge.count_dropped[0]$_DFFE_PN0P_}} {
+  set net [[[find_inst $neighbour] findITerm CLK] getNet]
+  if {![ungated_leaf $net]} {
+    flow_fail "the clock leaf of $neighbour is gated" [list [$net getName]]
+    error "gated neighbour"
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} { continue }
+  if {[ungated_leaf $net]} { lappend leaves $net }
+}
+
+set new_flops [lmap entry $eco_registers {find_inst [lindex $entry 0]}]
+set sinks {}
+set report [open $build_dir/reports/eco1_clock_leaves.txt w]
+puts $report [format "%-44s %-28s %5s %9s" register leaf loads "reach um"]
+foreach flop $new_flops {
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    if {[loads $net] >= $leaf_limit} { continue }
+    set distance [distance_um [inst_center [[driver_of $net] getInst]] [inst_center $flop]]
+    if {$distance <= $leaf_reach && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no ungated leaf with fewer than $leaf_limit loads within $leaf_reach um of [$flop getName]" {}
+    error "clock leaf"
+  }
+  set before [loads $best]
+  [$flop findITerm CLK] connect $best
+  dict set sinks [$best getName] $best
+  puts $report [format "%-44s %-28s %2d->%-2d %9.1f" [plain_name [$flop getName]] [$best getName] $before \
+    [loads $best] $best_distance]
+}
+close $report
+add_touched $sinks
+
+# SCAN
+# The chains are read from the database by walking each scan_in port to its
+# scan_out. Each new flip-flop goes in after the nearest clk_core chain
+# member, and takes the scan enable of a nearby member whose net has room.
+#
+# Shift-mode hold repair put buffers and delay cells into some links, so a
+# link is followed through them.
+proc is_link_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]
+}
+
+proc scan_input_of {net} {
+  set queue [list $net]
+  set steps 0
+  while {[llength $queue] && $steps < 32} {
+    set queue [lassign $queue net]
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "SCD"} { return $term }
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [is_link_cell $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+    incr steps
+  }
+  return ""
+}
+
+# The scan_out port at the end of a link, or nothing
+proc scan_output_of {net} {
+  set queue [list $net]
+  set steps 0
+  while {[llength $queue] && $steps < 32} {
+    set queue [lassign $queue net]
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]]} { return $port }
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [is_link_cell $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+    incr steps
+  }
+  return ""
+}
+
+proc chain_walk {index} {
+  set port [[block] findBTerm "scan_in\[$index\]"]
+  set net [$port getNet]
+  set walk {}
+  while {$net ne "NULL"} {
+    set next [scan_input_of $net]
+    if {$next eq ""} { break }
+    lappend walk [$next getInst]
+    set net [[[$next getInst] findITerm Q] getNet]
+    if {[llength $walk] > 100000} { error "scan chain $index loops" }
+  }
+  return $walk
+}
+
+set chain_of {}
+foreach {chain clock} $scan_chains {
+  foreach flop [chain_walk $chain] { dict set chain_of $flop $chain }
+}
+set scan_enables {}
+foreach flop $new_flops {
+  lassign [inst_center $flop] x y
+  set nearest ""
+  set nearest_distance 0
+  dict for {member chain} $chain_of {
+    if {[dict get $scan_chains $chain] ne "clk_core" || [lsearch -exact $new_flops $member] >= 0} { continue }
+    set distance [distance_um [inst_center $member] [list $x $y]]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $member
+      set nearest_distance $distance
+    }
+  }
+  set q [[$nearest findITerm Q] getNet]
+  set follower [scan_input_of $q]
+  set own_q [[$flop findITerm Q] getNet]
+  if {$follower ne ""} {
+    set link [$follower getNet]
+    $follower disconnect
+    $follower connect $own_q
+  } else {
+    set port [scan_output_of $q]
+    if {$port eq ""} { error "chain link after [$nearest getName] not found" }
+    set link [$port getNet]
+    $port disconnect
+    $port connect $own_q
+  }
+  dict set scan_enables [$link getName] $link
+  [$flop findITerm SCD] connect $q
+  dict set chain_of $flop [dict get $chain_of $nearest]
+  dict set scan_enables [$q getName] $q
+
+  # Scan enable of the nearest member with room
+  set enable ""
+  set enable_distance 0
+  dict for {member chain} $chain_of {
+    set net [[$member findITerm SCE] getNet]
+    if {$net eq "NULL" || [loads $net] >= $fanout_limit} { continue }
+    set distance [distance_um [inst_center $member] [list $x $y]]
+    if {$enable eq "" || $distance < $enable_distance} {
+      set enable $net
+      set enable_distance $distance
+    }
+  }
+  [$flop findITerm SCE] connect $enable
+  dict set scan_enables [$enable getName] $enable
+  puts [format "scan: %s after %s (chain %d, %.1f um), enable %s" [plain_name [$flop getName]] \
+    [plain_name [$nearest getName]] [dict get $chain_of $flop] $nearest_distance [$enable getName]]
+}
+add_touched $scan_enables
+
+# The chain report of the stitched database, which the scan shift
+# simulation of this level reads
+set log [open $build_dir/reports/scan_chains.rpt w]
+puts $log [format "%-6s %-9s %7s  %-40s %s" chain clock length first last]
+foreach {chain clock} $scan_chains {
+  set walk [chain_walk $chain]
+  set out [scan_output_of [[[lindex $walk end] findITerm Q] getNet]]
+  if {$out eq "" || [$out getName] ne "scan_out\[$chain\]"} {
+    flow_fail "scan chain $chain does not end at scan_out\[$chain\]" {}
+    error "scan chain"
+  }
+  puts $log [format "%-6s %-9s %7d  %-40s %s" $chain $clock [llength $walk] \
+    [[lindex $walk 0] getName] [[lindex $walk end] getName]]
+}
+close $log
+
+# TOUCHED NETS
+# Every net of a new cell, the replaced registers' inputs, the leaves, the
+# chain links and the scan enables
+add_touched [nets_of $created]
+global_connect
+check_placement -verbose
+
+save_stage 12_eco1_place
+write_verilog -remove_cells $fill_cells $build_dir/12_eco1_place.v
+puts "stage 12_eco1_place: [llength $created] cells added, [llength $removed] removed"

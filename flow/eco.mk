@@ -1,0 +1,113 @@
+# ECO 1: CLIP COUNTER
+# Release 1.0's sources stay as they are. The patches in eco/ go onto a copy
+# under build/, in the order below, and the copy has its own design
+# description, synthesis and routed databases.
+ECO_NAME     := eco1
+ECO_DIR      := build/$(ECO_NAME)
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(filter $(wildcard eco/*.patch),eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_DESIGN   := $(ECO_DIR)/design.json
+ECO_SOURCES   = design.json $(shell find rtl tb model tests/model -type f -not -name '*.pyc' | sort)
+
+.PHONY: eco-source eco-synth eco-patches-apply
+
+$(ECO_DIR)/src.sha: FORCE
+	@python3 scripts/stamp.py $@ $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
+
+$(ECO_DESIGN): $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/model $(ECO_SRC)/tests/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -N -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply to the 1.0 sources"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py --root $(ECO_SRC) --out $@
+
+eco-source: $(ECO_DESIGN)
+
+# Each patch must apply, in order, to the 1.0 sources as they stand
+eco-patches-apply: $(ECO_DESIGN)
+	@echo "eco: $(ECO_PATCHES) apply to the 1.0 sources"
+
+# The patched copy is synthesized by the 1.0 synthesis script
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth synth
+
+# ECO STAGES
+# Each revision's ECO builds in $(PNR_PREFIX)<revision>_eco1 from a copy of
+# that revision's routed 1.0 database. The stages keep content stamps, as
+# the 1.0 stages do.
+ECO_SYNTH    := $(ECO_DIR)/synth/$(TOP).v
+ECO_BUILD    := $(PNR_PREFIX)$(ROUTE_REV)_$(ECO_NAME)
+START_BUILD  := $(PNR_PREFIX)$(ROUTE_REV)
+ECO_FINAL    := 14_eco1_finish
+ECO_SETTINGS := flow/eco1.tcl $(ROUTE_SETTINGS)
+CELL_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PRECIOUS: $(ECO_BUILD)/%.odb $(ECO_BUILD)/%.sha $(ECO_SYNTH)
+
+# The synthesis make call has this netlist as its own target
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+$(ECO_SYNTH): $(ECO_DESIGN)
+	$(MAKE) DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth synth
+endif
+
+# The start is the routed 1.0 database, byte for byte
+$(ECO_BUILD)/start.sha: $(START_BUILD)/final.def FORCE
+	@python3 scripts/stamp.py $@ $(START_BUILD)/final.def $(START_BUILD)/final.odb $(START_BUILD)/regions.txt
+
+$(ECO_BUILD)/start.odb: $(ECO_BUILD)/start.sha
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	cp $(START_BUILD)/final.odb $@
+	cp $(START_BUILD)/regions.txt $(ECO_BUILD)/regions.txt
+
+$(ECO_BUILD)/cones.sha: $(ECO_SYNTH) $(ECO_BUILD)/start.sha FORCE
+	@python3 scripts/stamp.py $@ $(ECO_SYNTH) $(START_BUILD)/final.v scripts/eco_cones.py $(CELL_LIBERTY)
+
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sha
+	@mkdir -p $(ECO_BUILD)/logs
+	python3 scripts/eco_cones.py --new $(ECO_SYNTH) --routed $(START_BUILD)/final.v --liberty $(CELL_LIBERTY) \
+	    --out $@.tmp > $(ECO_BUILD)/logs/cones.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/cones.log; exit 1; }
+	mv $@.tmp $@
+	@head -1 $(ECO_BUILD)/logs/cones.log
+
+# $(1) stage script
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	PNR_REV=$(ROUTE_REV) PNR_BUILD=$(ECO_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(ECO_SYNTH) \
+	PNR_SDC=$(PNR_SDC) PNR_TOOL_HOOKS=$(PNR_TOOL_HOOKS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(1).tcl \
+	    > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h "^stage \|^eco" $(ECO_BUILD)/logs/$(1).log || true
+endef
+
+# $(1) stage, $(2) checkpoint before it, $(3) more inputs
+define eco_stage_rules
+$(ECO_BUILD)/$(1).sha: $(ECO_BUILD)/$(2).odb $(3) FORCE
+	@python3 scripts/stamp.py $$@ flow/$(1).tcl $(ECO_SETTINGS) $(PNR_SDC) $(ECO_BUILD)/$(2).odb \
+	    flow/extract.tcl $(3) -- $$(ROUTE_WORDS)
+
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).sha
+	@rm -f $(ECO_BUILD)/$(1).odb
+	$$(call eco_stage,$(1))
+endef
+
+$(eval $(call eco_stage_rules,12_eco1_place,start,$(ECO_BUILD)/cones.tcl))
+$(eval $(call eco_stage_rules,13_eco1_route,12_eco1_place,))
+$(eval $(call eco_stage_rules,14_eco1_finish,13_eco1_route,))
+
+# make eco1-base and eco1-revb take each revision to its ECO's GDS
+.PHONY: $(PNR_REVISIONS:%=eco1-%)
+$(PNR_REVISIONS:%=eco1-%): eco1-%:
+	$(MAKE) ROUTE_REV=$* ECO=$(ECO_NAME) route
+
+# KEPT PINS
+# Each ECO layout has its own 1.0 layout's die and pins exactly, and the
+# second revision's ECO layout keeps the base ECO layout's pins as 1.0 does.
+.PHONY: compare-pins-$(ECO_NAME)
+compare-pins-$(ECO_NAME): $(ECO_BUILD)/final.def
+	python3 scripts/compare_pins.py --same $(START_BUILD)/final.def $(ECO_BUILD)/final.def
+	$(if $(filter revb,$(ROUTE_REV)),python3 scripts/compare_pins.py --offset $(PIN_OFFSET) \
+	    $(PNR_PREFIX)base_$(ECO_NAME)/final.def $(ECO_BUILD)/final.def)
