@@ -5,8 +5,14 @@ ROUTE_REV         ?= base
 ROUTE_THREADS     ?= 8
 ROUTE_ITERATIONS  ?= 64
 GLOBAL_ROUTE_ARGS ?=
-FINAL_STAGE       := 11_eco
-ROUTE_BUILD       := $(PNR_PREFIX)$(ROUTE_REV)
+# ECO names a change made on the revision's routed database (eco1); the
+# level's folders then carry its name too
+ECO               ?=
+LEVEL             := $(ROUTE_REV)$(if $(ECO),_$(ECO))
+FINAL_STAGE       := $(if $(ECO),14_$(ECO)_finish,11_eco)
+ROUTE_BUILD       := $(PNR_PREFIX)$(LEVEL)
+LEVEL_NETLIST      = $(if $(ECO),$(ECO_SYNTH),$(PNR_NETLIST))
+PLACED_DEF        := $(ROUTE_BUILD)/$(if $(ECO),12_$(ECO)_place,6_detail_place).def
 PNR_TOOL_HOOKS    ?= tools/pnr_backend.tcl
 ROUTE_SETTINGS    := flow/backend.tcl flow/common.tcl flow/settings.tcl flow/geometry.tcl flow/base.tcl flow/$(ROUTE_REV).tcl \
                      constraints/$(TOP)_shift.sdc \
@@ -90,8 +96,8 @@ $(PNR_REVISIONS:%=eco-%): eco-%:
 # Each runs on the final netlist or database and fails on what it finds. The
 # simulations take the fast corner's delays, and the cells' timing checks
 # stay off, because the kit's scan flip-flop checks D while SCE selects SCD.
-CHECK_BUILD := build/backend_checks_$(ROUTE_REV)
-CHECK_ENV    = PNR_REV=$(ROUTE_REV) PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(PNR_NETLIST) \
+CHECK_BUILD := build/backend_checks_$(LEVEL)
+CHECK_ENV    = PNR_REV=$(ROUTE_REV) PNR_BUILD=$(ROUTE_BUILD) PNR_THREADS=$(ROUTE_THREADS) PNR_NETLIST=$(LEVEL_NETLIST) \
                PNR_SDC=$(PNR_SDC) PNR_TOOL_HOOKS=$(PNR_TOOL_HOOKS) CHECK_STAGE=final
 CELL_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -154,23 +160,24 @@ compare-timing: flow-timing scripts/compare_timing.py
 	@grep -q "^FLOW TIMING AGREES" $(TIMING_BUILD)/compare.txt
 
 # SIGN-OFF
-# Every level from the sources to the GDS of ROUTE_REV, the project's own
-# checks of the layout and the hand-off views, the sign-off command in full,
-# then the flow's timing against sign-off's. Only SIGNOFF PASS passes.
-# RECORD=1 renews runs/signoff.csv. make signoff does the base, then the
-# second revision, and fails if either fails.
-SIGNOFF_CONFIG = signoff/$(TOP)$(if $(filter-out base,$(ROUTE_REV)),_$(ROUTE_REV)).toml
-SIGNOFF_OUT   ?= build/signoff_$(ROUTE_REV)
+# Every level from the sources to the GDS, the project's own checks of the
+# layout and the hand-off views, the sign-off command in full, then the
+# flow's timing against sign-off's. Only SIGNOFF PASS passes. RECORD=1 renews
+# runs/signoff.csv. make signoff-LEVEL does one level (base, revb, base-eco1,
+# revb-eco1).
+SIGNOFF_CONFIG = signoff/$(TOP)$(if $(filter-out base,$(ROUTE_REV)),_$(ROUTE_REV))$(if $(ECO),_$(ECO)).toml
+SIGNOFF_OUT   ?= build/signoff_$(LEVEL)
 SIGNOFF_JOBS  ?= 8
 
-.PHONY: signoff signoff-revision layout-checks flow-timing compare-timing $(PNR_REVISIONS:%=signoff-%)
+.PHONY: signoff signoff-layouts signoff-revision layout-checks flow-timing compare-timing \
+        $(PNR_REVISIONS:%=signoff-%) $(PNR_REVISIONS:%=signoff-%-eco1)
 
 layout-checks: $(ROUTE_BUILD)/final.gds
-	python3 scripts/check_floorplan.py --revision $(ROUTE_REV) --netlist $(PNR_NETLIST) $(ROUTE_BUILD)/6_detail_place.def
-	$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins)
+	python3 scripts/check_floorplan.py --revision $(ROUTE_REV) --netlist $(LEVEL_NETLIST) $(PLACED_DEF)
+	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-$(ECO),$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins))
 	$(MAKE) backend-checks
 	$(MAKE) check-views
-	$(MAKE) check-models-$(ROUTE_REV)
+	$(MAKE) check-models-$(LEVEL)
 
 signoff-revision: layout-checks
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(ROUTE_BUILD)/final --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
@@ -181,9 +188,21 @@ signoff-revision: layout-checks
 $(PNR_REVISIONS:%=signoff-%): signoff-%:
 	$(MAKE) ROUTE_REV=$* signoff-revision
 
-signoff:
-	@status=0; \
-	for revision in $(PNR_REVISIONS); do \
-	    $(MAKE) signoff-$$revision || { echo "signoff: $$revision failed"; status=1; }; \
-	done; \
-	exit $$status
+$(PNR_REVISIONS:%=signoff-%-eco1): signoff-%-eco1:
+	$(MAKE) ROUTE_REV=$* ECO=eco1 signoff-revision
+
+# ALL LEVELS
+# The layouts of both revisions are built side by side, 1.0 first and then
+# ECO 1 on them. Then each revision signs off its 1.0 level and its ECO
+# level in turn, side by side with the other revision, and make signoff fails
+# if any level or own check fails.
+SIDE_BY_SIDE = LOG_DIR=build/side_by_side bash scripts/side_by_side.sh
+
+signoff-layouts:
+	$(MAKE) synth eco-synth
+	$(SIDE_BY_SIDE) "route_base=$(MAKE) route-base" "route_revb=$(MAKE) route-revb"
+	$(SIDE_BY_SIDE) "eco1_base=$(MAKE) eco1-base" "eco1_revb=$(MAKE) eco1-revb"
+
+signoff: signoff-layouts
+	$(SIDE_BY_SIDE) "signoff_base=$(MAKE) signoff-base; first=\$$?; $(MAKE) signoff-base-eco1 && exit \$$first" \
+	    "signoff_revb=$(MAKE) signoff-revb; first=\$$?; $(MAKE) signoff-revb-eco1 && exit \$$first"

@@ -3,7 +3,7 @@
 # Each timing model is written in a session of its own, because with several
 # corners loaded the fast model gets the slow corner's delays.
 VIEWS_PREFIX   ?= build/views_
-VIEWS_BUILD    := $(VIEWS_PREFIX)$(ROUTE_REV)
+VIEWS_BUILD    := $(VIEWS_PREFIX)$(LEVEL)
 VIEWS_WORK     := $(VIEWS_BUILD)/work
 VIEWS_CORNERS  := slow typ fast
 VIEWS_MODES    := func shift
