@@ -50,6 +50,30 @@ def signal_pins(layout):
     return {name: pin for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
 
 
+def compare_same(base, other):
+    """Every signal pin and the die of the second layout equal the first's."""
+    units = base.units
+    problems = []
+    die_a, die_b = to_units(base.die, units), to_units(other.die, units)
+    if die_a != die_b:
+        problems.append(f"the die {in_um(die_b, units)} is not {in_um(die_a, units)}")
+    pins_a, pins_b = signal_pins(base), signal_pins(other)
+    for name in sorted(set(pins_a) ^ set(pins_b)):
+        problems.append(f"{name}: present in one layout only")
+    common = sorted(set(pins_a) & set(pins_b))
+    for name in common:
+        a, b = pins_a[name], pins_b[name]
+        if a["box"] is None or b["box"] is None:
+            problems.append(f"{name}: not placed")
+            continue
+        if a["layer"] != b["layer"] or to_units(a["box"], units) != to_units(b["box"], units):
+            problems.append(f"{name}: {b['layer']} {in_um(to_units(b['box'], units), units)} is not "
+                            f"{a['layer']} {in_um(to_units(a['box'], units), units)}")
+    if not common:
+        problems.append("no signal pins to compare")
+    return problems, len(common)
+
+
 def compare(base, other, offset):
     units = base.units
     dx, dy = offset
@@ -114,17 +138,28 @@ def main():
                     "and order on each die's south edge. Any other difference fails.")
     parser.add_argument("base_def")
     parser.add_argument("other_def")
-    parser.add_argument("--offset", nargs=2, metavar=("DX", "DY"), required=True,
+    parser.add_argument("--offset", nargs=2, metavar=("DX", "DY"),
                         help="um that take the second revision's coordinates into the first's")
+    parser.add_argument("--same", action="store_true",
+                        help="a change of one revision: die and every pin must be identical")
     args = parser.parse_args()
+    if args.same == (args.offset is not None):
+        parser.error("give either --offset or --same")
     try:
         base, other = data.Def(args.base_def), data.Def(args.other_def)
         if base.units != other.units:
             raise ValueError(f"database units differ: {base.units} and {other.units} per um")
-        offset = tuple(offset_units(v, base.units) for v in args.offset)
+        offset = tuple(offset_units(v, base.units) for v in args.offset) if args.offset else (0, 0)
     except Exception as error:          # a DEF that cannot be read, or a bad offset, fails
         print(f"FAIL  reading the inputs: {error}")
         return 1
+    if args.same:
+        problems, count = compare_same(base, other)
+        for line in problems:
+            print(f"      {line}")
+        verdict = "PASSED" if not problems else f"FAILED ({len(problems)} differences)"
+        print(f"PIN COMPARISON {verdict}: {count} pins, die and pins identical")
+        return 0 if not problems else 1
     problems, count, south = compare(base, other, offset)
     for line in problems:
         print(f"      {line}")

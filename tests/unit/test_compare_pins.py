@@ -16,7 +16,7 @@ class ComparePinsTest(unittest.TestCase):
         cls.base = (CASE / "base.def").read_text()
         cls.revb = (CASE / "revb.def").read_text()
 
-    def run_compare(self, revb=None, offset=OFFSET, base=None):
+    def run_compare(self, revb=None, offset=OFFSET, base=None, same=False):
         with tempfile.TemporaryDirectory() as folder:
             paths = []
             for name, text in (("base.def", base or self.base), ("revb.def", revb or self.revb)):
@@ -26,6 +26,8 @@ class ComparePinsTest(unittest.TestCase):
             command = [sys.executable, str(COMPARE), *paths]
             if offset is not None:
                 command += ["--offset", *offset]
+            if same:
+                command.append("--same")
             return subprocess.run(command, capture_output=True, text=True, timeout=60)
 
     def edited(self, old, new, text=None):
@@ -105,6 +107,26 @@ class ComparePinsTest(unittest.TestCase):
         result = self.run_compare(self.edited("MICRONS 1000", "MICRONS 2000"))
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("database units differ", result.stdout)
+
+    # A change made on one revision keeps its die and every pin
+    def test_same_layout_passes(self):
+        result = self.run_compare(self.base, offset=None, base=self.base, same=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PIN COMPARISON PASSED: 5 pins, die and pins identical", result.stdout)
+
+    def test_same_fails_on_south_pin_moved(self):
+        moved = self.edited("FIXED ( 150240 400 )", "FIXED ( 150241 400 )", self.revb)
+        result = self.run_compare(moved, offset=None, base=self.revb, same=True)
+        self.assert_fails(result, "m_res_tvalid: Metal", "FAILED (1 differences)")
+
+    def test_same_fails_on_other_die(self):
+        result = self.run_compare(self.revb, offset=None, base=self.base, same=True)
+        self.assert_fails(result, "the die (")
+
+    def test_same_and_offset_refused(self):
+        result = self.run_compare(self.base, offset=OFFSET, base=self.base, same=True)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("either --offset or --same", result.stderr)
 
     def test_unreadable_def(self):
         result = self.run_compare("VERSION 5.8 ;\n")
