@@ -147,8 +147,7 @@ if {[llength $pending]} {
   flow_fail "new cells with no placed neighbour" [lmap inst $pending {$inst getName}]
   error "placement"
 }
-settle_new_cells $created
-legalize_new_cells
+legalize_new_cells_in_regions $created
 
 # CLOCK LEAVES
 # A leaf is ungated when the path from its driver up to the clk_core port
@@ -188,6 +187,7 @@ foreach net [$block getNets] {
 
 set new_flops [lmap entry $eco_registers {find_inst [lindex $entry 0]}]
 set sinks {}
+set orphans {}
 set report [open $build_dir/reports/eco1_clock_leaves.txt w]
 puts $report [format "%-44s %-28s %5s %9s" register leaf loads "reach um"]
 foreach flop $new_flops {
@@ -202,14 +202,79 @@ foreach flop $new_flops {
     }
   }
   if {$best eq ""} {
-    flow_fail "no ungated leaf with fewer than $leaf_limit loads within $leaf_reach um of [$flop getName]" {}
-    error "clock leaf"
+    lappend orphans $flop
+    continue
   }
   set before [loads $best]
   [$flop findITerm CLK] connect $best
   dict set sinks [$best getName] $best
   puts $report [format "%-44s %-28s %2d->%-2d %9.1f" [plain_name [$flop getName]] [$best getName] $before \
     [loads $best] $best_distance]
+}
+
+# NEW LEAF
+# Flops that find no leaf share one new leaf buffer, a copy of the nearest
+# ungated leaf buffer whose input net has room, on that same net, so that
+# the new leaf has the depth of its neighbours.
+proc signal_term {inst direction} {
+  foreach term [$inst getITerms] {
+    if {[$term isSpecial] || [[$term getMTerm] getSigType] ne "SIGNAL"} { continue }
+    if {$direction eq "out" && [$term isOutputSignal]} { return $term }
+    if {$direction eq "in" && [$term isInputSignal]} { return $term }
+  }
+  return ""
+}
+
+set new_leaves {}
+if {[llength $orphans]} {
+  if {[llength $orphans] >= $leaf_limit} {
+    flow_fail "[llength $orphans] new flops find no leaf, more than one new leaf buffer takes" \
+      [lmap flop $orphans {$flop getName}]
+  }
+  set xs 0
+  set ys 0
+  foreach flop $orphans {
+    lassign [inst_center $flop] x y
+    incr xs $x
+    incr ys $y
+  }
+  set centre [list [expr {$xs / [llength $orphans]}] [expr {$ys / [llength $orphans]}]]
+  set model ""
+  set model_distance 0
+  foreach net $leaves {
+    set driver [[driver_of $net] getInst]
+    set parent [[signal_term $driver in] getNet]
+    if {$parent eq "NULL" || [loads $parent] >= $leaf_limit || ![ungated_leaf $parent]} { continue }
+    set distance [distance_um [inst_center $driver] $centre]
+    if {$model eq "" || $distance < $model_distance} {
+      set model $driver
+      set model_distance $distance
+    }
+  }
+  if {$model eq ""} {
+    flow_fail "no ungated leaf buffer whose input net has room for one more" {}
+  }
+  set parent [[signal_term $model in] getNet]
+  set buffer [odb::dbInst_create $block [$model getMaster] ${eco_prefix}clkbuf_leaf_0]
+  set leaf [odb::dbNet_create $block ${eco_prefix}clknet_leaf_0]
+  $leaf setSigType CLOCK
+  [signal_term $buffer in] connect $parent
+  [signal_term $buffer out] connect $leaf
+  lassign $centre x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend created $buffer
+  foreach flop $orphans {
+    [$flop findITerm CLK] connect $leaf
+    puts $report [format "%-44s %-28s %2d->%-2d %9.1f" [plain_name [$flop getName]] [$leaf getName] 0 \
+      [loads $leaf] [distance_um $centre [inst_center $flop]]]
+  }
+  legalize_new_cells_in_regions [list $buffer]
+  puts $report [format "new leaf buffer %s (%s) on %s, beside %s, %.1f um from its flops' centre" \
+    [$buffer getName] [[$buffer getMaster] getName] [$parent getName] [$model getName] $model_distance]
+  puts "eco: new leaf buffer [$buffer getName] on [$parent getName] for [llength $orphans] flops"
+  dict set sinks [$leaf getName] $leaf
+  dict set sinks [$parent getName] $parent
 }
 close $report
 add_touched $sinks
@@ -219,54 +284,49 @@ add_touched $sinks
 # scan_out. Each new flip-flop goes in after the nearest clk_core chain
 # member, and takes the scan enable of a nearby member whose net has room.
 #
-# Shift-mode hold repair put buffers and delay cells into some links, so a
-# link is followed through them.
+# Shift-mode hold repair put buffers and delay cells into some links, and
+# timing repair inverter pairs, so a link is followed through them. The new
+# flip-flop takes the link's last net and drives the member that it fed, so
+# the cells on the link keep their loads.
 proc is_link_cell {inst} {
-  return [regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]]
 }
 
-proc scan_input_of {net} {
+# A link is followed breadth first through the link cells of its net, over
+# the buffer trees of nets that also drive logic, nearest first.
+proc link_search {net want} {
   set queue [list $net]
-  set steps 0
-  while {[llength $queue] && $steps < 32} {
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue]} {
     set queue [lassign $queue net]
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getName] eq "SCD"} { return $term }
+    if {$want eq "port"} {
+      foreach port [$net getBTerms] {
+        if {[string match scan_out* [$port getName]]} { return $port }
+      }
+    } else {
+      foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] eq "SCD"} { return $term }
+      }
     }
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      if {[$term isInputSignal] && [is_link_cell $inst]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-        }
+      if {![$term isInputSignal] || ![is_link_cell $inst]} { continue }
+      foreach out [$inst getITerms] {
+        set next [$out getNet]
+        if {![$out isOutputSignal] || $next eq "NULL" || [dict exists $seen [$next getName]]} { continue }
+        dict set seen [$next getName] 1
+        lappend queue $next
       }
     }
-    incr steps
+    if {[dict size $seen] > 4000} { error "scan link search from [$net getName] passes 4000 nets" }
   }
   return ""
 }
+
+proc scan_input_of {net} { return [link_search $net scd] }
 
 # The scan_out port at the end of a link, or nothing
-proc scan_output_of {net} {
-  set queue [list $net]
-  set steps 0
-  while {[llength $queue] && $steps < 32} {
-    set queue [lassign $queue net]
-    foreach port [$net getBTerms] {
-      if {[string match scan_out* [$port getName]]} { return $port }
-    }
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {[$term isInputSignal] && [is_link_cell $inst]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-        }
-      }
-    }
-    incr steps
-  }
-  return ""
-}
+proc scan_output_of {net} { return [link_search $net port] }
 
 proc chain_walk {index} {
   set port [[block] findBTerm "scan_in\[$index\]"]
@@ -314,7 +374,7 @@ foreach flop $new_flops {
     $port connect $own_q
   }
   dict set scan_enables [$link getName] $link
-  [$flop findITerm SCD] connect $q
+  [$flop findITerm SCD] connect $link
   dict set chain_of $flop [dict get $chain_of $nearest]
   dict set scan_enables [$q getName] $q
 

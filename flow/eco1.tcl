@@ -72,7 +72,7 @@ proc read_start_cells {} {
 }
 
 # Start cells are LOCKED around each legalization, so that only new cells move.
-proc legalize_new_cells {} {
+proc legalize_new_cells {{check 1}} {
   set start [read_start_cells]
   set locked {}
   foreach inst [[block] getInsts] {
@@ -81,9 +81,130 @@ proc legalize_new_cells {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  set failed [catch {detailed_placement} message]
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
+  if {$failed} { return -code error $message }
+  if {$check} { check_placement -verbose }
+}
+
+# A cell kept out of a legalization waits LOCKED on the die's corner,
+# outside every row, since the legalizer moves every cell that is not fixed.
+proc park {inst} {
+  set die [[block] getDieArea]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [$die xMin] [$die yMin]
+  $inst setPlacementStatus LOCKED
+}
+
+# The new flip-flops, the widest new cells, take their sites before the
+# gates, which fit the narrower pieces of row that are left.
+proc legalize_widest_first {insts} {
+  set gates {}
+  set flops {}
+  foreach inst $insts {
+    if {[is_flop $inst]} {
+      lappend flops $inst
+    } else {
+      lappend gates [list $inst [$inst getLocation]]
+      park $inst
+    }
+  }
+  set failed [catch {legalize_new_cells 0} message]
+  foreach gate $gates {
+    lassign $gate inst location
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}$location
+  }
+  if {$failed} { return -code error $message }
+  if {![llength $gates]} { return }
+  foreach inst $flops { $inst setPlacementStatus LOCKED }
+  set failed [catch {legalize_new_cells} message]
+  foreach inst $flops { $inst setPlacementStatus PLACED }
+  if {$failed} { return -code error $message }
+}
+
+# Region groups and their boxes in um
+proc region_boxes {} {
+  set dbu [[block] getDbUnitsPerMicron]
+  set boxes_of {}
+  foreach group [[block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} { continue }
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($v) / $dbu}}]
+    }
+    dict set boxes_of $group $boxes
+  }
+  return $boxes_of
+}
+
+proc join_group {inst group} {
+  set now [$inst getGroup]
+  if {$now eq $group} { return }
+  if {$now ne "NULL"} { $now removeInst $inst }
+  if {$group ne "NULL"} { $group addInst $inst }
+}
+
+# New cells first legalize in the regions that they stand in, the flip-flops
+# before the gates. Where a region has no piece of row wide enough left, each
+# flip-flop in turn tries its own region, then the other regions nearest
+# first, then the free rows between them; the gates follow, in their regions
+# or else in the free rows.
+proc legalize_new_cells_in_regions {insts} {
+  settle_new_cells $insts
+  if {![catch {legalize_widest_first $insts} message]} { return }
+  puts "eco: legalization in the regions failed ($message); each new flip-flop tries the regions in turn"
+  set dbu [[block] getDbUnitsPerMicron]
+  set boxes_of [region_boxes]
+  set saved {}
+  foreach inst $insts {
+    dict set saved $inst [$inst getLocation]
+    park $inst
+  }
+  set placed {}
+  foreach inst $insts {
+    if {![is_flop $inst]} { continue }
+    lassign [dict get $saved $inst] x y
+    set ranked {}
+    dict for {group boxes} $boxes_of {
+      set distance 1e9
+      foreach box $boxes {
+        set distance [expr {min($distance, [box_distance [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $box])}]
+      }
+      lappend ranked [list $group [expr {$group eq [$inst getGroup] ? -1 : $distance}]]
+    }
+    set candidates [lmap item [lsort -real -index 1 $ranked] {lindex $item 0}]
+    lappend candidates NULL
+    set done 0
+    foreach group $candidates {
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+      join_group $inst $group
+      if {![catch {legalize_new_cells 0} message]} {
+        set done 1
+        break
+      }
+    }
+    if {!$done} { return -code error "no place for [$inst getName]: $message" }
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+    set where [expr {[$inst getGroup] eq "NULL" ? "the free rows" : "region [[$inst getGroup] getName]"}]
+    puts "eco: [$inst getName] placed in $where"
+  }
+  foreach inst $insts {
+    if {[is_flop $inst]} { continue }
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}[dict get $saved $inst]
+  }
+  if {[catch {legalize_new_cells} message]} {
+    puts "eco: the gates find no place in their regions ($message); they leave them"
+    foreach inst $insts {
+      if {![is_flop $inst]} { join_group $inst NULL }
+    }
+    legalize_new_cells
+  }
+  foreach inst $placed { $inst setPlacementStatus PLACED }
 }
 
 # Only the given new cells join a region: the one they stand in, or the
