@@ -101,3 +101,16 @@ treats the kit's SRAMs as black boxes, DRC leaves density out, IR drop is
 static with ideal supplies at the TopMetal1 pins, and the power's activity
 has no glitches. The worst paths of both layouts are in ``paths_base.rst``
 and ``paths_revb.rst``, generated from this run's timing reports.
+
+Final DEF checksums
+-------------------
+
+The SHA-256 sums of the two routed databases of release 1.0 (``final.def``
+of each revision), as the clean-checkout ``make signoff`` of the release
+commit rebuilt them. ``make check-release-def`` compares a rebuild with them,
+and each 1.0 level's layout checks run it.
+
+::
+
+    base  8aa1b18dec2d2db6069631d6bd14033e0d5a5fa78c7fd30a3c11e68fe97c8a78
+    revb  a2e38e1e803f26b69fa1eb2196a06098f43a5d28d109846174d759227ca494c2
