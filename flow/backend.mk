@@ -131,7 +131,7 @@ clock-report: $(ROUTE_BUILD)/final.def scripts/clock_report.tcl
 	    > $(CHECK_BUILD)/clock_report.log 2>&1 || { tail -20 $(CHECK_BUILD)/clock_report.log; exit 1; }
 	@cat $(CHECK_BUILD)/clock_report.txt
 
-backend-checks: scan-shift reset-x clock-report
+backend-checks: scan-shift reset-x clock-report $(if $(ECO),eco-clock-sinks)
 $(PNR_REVISIONS:%=backend-checks-%): backend-checks-%:
 	$(MAKE) ROUTE_REV=$* backend-checks
 
@@ -175,6 +175,7 @@ SIGNOFF_JOBS  ?= 8
 layout-checks: $(ROUTE_BUILD)/final.gds
 	python3 scripts/check_floorplan.py --revision $(ROUTE_REV) --netlist $(LEVEL_NETLIST) $(PLACED_DEF)
 	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-$(ECO),$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins))
+	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) check-frozen-except-$(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) check-release-def)
 	$(MAKE) backend-checks
 	$(MAKE) check-views
 	$(MAKE) check-models-$(LEVEL)

@@ -111,3 +111,37 @@ compare-pins-$(ECO_NAME): $(ECO_BUILD)/final.def
 	python3 scripts/compare_pins.py --same $(START_BUILD)/final.def $(ECO_BUILD)/final.def
 	$(if $(filter revb,$(ROUTE_REV)),python3 scripts/compare_pins.py --offset $(PIN_OFFSET) \
 	    $(PNR_PREFIX)base_$(ECO_NAME)/final.def $(ECO_BUILD)/final.def)
+
+# FROZEN EXCEPTIONS
+# Each ECO level's configuration takes its [frozen] exceptions from a file
+# that scripts/frozen_except.py writes from the place stage's reports. make
+# frozen-except-eco1 renews it; the layout checks fail where it is stale.
+ECO_LEVEL_NAME := $(TOP)$(if $(filter-out base,$(ROUTE_REV)),_$(ROUTE_REV))_$(ECO_NAME)
+FROZEN_EXCEPT  := signoff/$(ECO_LEVEL_NAME).frozen.toml
+FROZEN_ARGS     = --level $(ECO_LEVEL_NAME) --removed $(ECO_BUILD)/reports/eco1_removed.txt \
+                  --leaves $(ECO_BUILD)/reports/eco1_clock_leaves.txt
+
+.PHONY: frozen-except-$(ECO_NAME) check-frozen-except-$(ECO_NAME)
+frozen-except-$(ECO_NAME): $(ECO_BUILD)/final.def
+	python3 scripts/frozen_except.py $(FROZEN_ARGS) --out $(FROZEN_EXCEPT)
+
+check-frozen-except-$(ECO_NAME): $(ECO_BUILD)/final.def
+	python3 scripts/frozen_except.py $(FROZEN_ARGS) --check $(FROZEN_EXCEPT)
+
+# RELEASE 1.0
+# Each 1.0 layout must rebuild byte for byte as release 1.0 recorded it.
+.PHONY: check-release-def
+check-release-def: $(PNR_PREFIX)$(ROUTE_REV)/final.def
+	python3 scripts/check_release_def.py --record runs/signoff_3.rst --revision $(ROUTE_REV) $<
+
+# NEW CLOCK SINKS
+# Each new flip-flop's clock arrival against its leaf and against the
+# registers that the tree clocked before; it fails outside their span.
+.PHONY: eco-clock-sinks
+eco-clock-sinks: $(ECO_BUILD)/final.def scripts/eco_clock_sinks.tcl
+	@mkdir -p $(CHECK_BUILD)
+	$(CHECK_ENV) ECO_LEAVES=$(ECO_BUILD)/reports/eco1_clock_leaves.txt ECO_SINKS_REPORT=$(CHECK_BUILD)/eco_clock_sinks.txt \
+	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/eco_clock_sinks.tcl \
+	    > $(CHECK_BUILD)/eco_clock_sinks.log 2>&1 || { tail -5 $(CHECK_BUILD)/eco_clock_sinks.log; exit 1; }
+	@cat $(CHECK_BUILD)/eco_clock_sinks.txt
+	@tail -1 $(CHECK_BUILD)/eco_clock_sinks.log

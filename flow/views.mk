@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# The views of ROUTE_REV for the chip's top level, in $(VIEWS_PREFIX)<revision>.
+# The views of each level for the chip's top level, in $(VIEWS_PREFIX)<level>.
 # Each timing model is written in a session of its own, because with several
 # corners loaded the fast model gets the slow corner's delays.
 VIEWS_PREFIX   ?= build/views_
@@ -18,7 +18,7 @@ VIEWS_FILES  := $(VIEWS_BUILD)/$(TOP).gds $(VIEWS_BUILD)/$(TOP).lef $(VIEWS_BUIL
                 $(VIEWS_BUILD)/$(TOP).cdl $(VIEWS_SPEFS) $(VIEWS_MODES:%=$(VIEWS_BUILD)/$(TOP)_%.sdc) \
                 $(VIEWS_MODELS:%=$(VIEWS_BUILD)/$(TOP)_%.lib)
 
-.PHONY: views check-views $(PNR_REVISIONS:%=views-%) $(PNR_REVISIONS:%=check-views-%)
+.PHONY: views views-level check-views $(PNR_REVISIONS:%=views-%) $(PNR_REVISIONS:%=views-%-eco1) $(PNR_REVISIONS:%=check-views-%) $(PNR_REVISIONS:%=check-views-%-eco1)
 
 # $(1) log name, $(2) more environment
 define views_session
@@ -60,10 +60,18 @@ $(VIEWS_BUILD)/$(TOP).gds: $(ROUTE_BUILD)/final.gds
 	@mkdir -p $(VIEWS_BUILD)
 	cp $< $@
 
-views: $(VIEWS_FILES)
+views-level: $(VIEWS_FILES)
+
+# make views builds the views of all four levels: release 1.0 and ECO 1 of
+# each revision. views-REVISION and views-REVISION-eco1 build one.
+views:
+	$(foreach r,$(PNR_REVISIONS),$(MAKE) ROUTE_REV=$(r) views-level && $(MAKE) ROUTE_REV=$(r) ECO=eco1 views-level && ) true
 
 $(PNR_REVISIONS:%=views-%): views-%:
-	$(MAKE) ROUTE_REV=$* views
+	$(MAKE) ROUTE_REV=$* views-level
+
+$(PNR_REVISIONS:%=views-%-eco1): views-%-eco1:
+	$(MAKE) ROUTE_REV=$* ECO=eco1 views-level
 
 # CHECK
 # The notch's size comes from the flow settings, and the check finds the
@@ -79,3 +87,6 @@ check-views: $(VIEWS_FILES) scripts/check_views.py
 
 $(PNR_REVISIONS:%=check-views-%): check-views-%:
 	$(MAKE) ROUTE_REV=$* check-views
+
+$(PNR_REVISIONS:%=check-views-%-eco1): check-views-%-eco1:
+	$(MAKE) ROUTE_REV=$* ECO=eco1 check-views
