@@ -17,6 +17,10 @@ set leaf_limit  8
 # Fanout limit of the kit's cells, kept by every net that the ECO loads more
 set fanout_limit 8
 
+# A new flip-flop that its region cannot take stops at the first other place
+# within this distance of its start
+set eco_near 30.0
+
 proc db_name {name} {
   return [string map {\[ \\\[ \] \\\]} [string map {\\ ""} $name]]
 }
@@ -149,17 +153,20 @@ proc join_group {inst group} {
 # New cells first legalize in the regions that they stand in, the flip-flops
 # before the gates. Where a region has no piece of row wide enough left, each
 # flip-flop in turn tries its own region, then the other regions nearest
-# first, then the free rows between them; the gates follow, in their regions
-# or else in the free rows.
+# first, then the free rows between them, and takes the place that moves it
+# least, the first within eco_near; the gates follow, in their regions or
+# else in the free rows.
 proc legalize_new_cells_in_regions {insts} {
   settle_new_cells $insts
+  set start {}
+  foreach inst $insts { dict set start $inst [$inst getLocation] }
   if {![catch {legalize_widest_first $insts} message]} { return }
   puts "eco: legalization in the regions failed ($message); each new flip-flop tries the regions in turn"
   set dbu [[block] getDbUnitsPerMicron]
   set boxes_of [region_boxes]
   set saved {}
   foreach inst $insts {
-    dict set saved $inst [$inst getLocation]
+    dict set saved $inst [dict get $start $inst]
     park $inst
   }
   set placed {}
@@ -176,21 +183,30 @@ proc legalize_new_cells_in_regions {insts} {
     }
     set candidates [lmap item [lsort -real -index 1 $ranked] {lindex $item 0}]
     lappend candidates NULL
-    set done 0
+    set best ""
+    set best_moved 0
     foreach group $candidates {
       $inst setPlacementStatus PLACED
       $inst setLocation $x $y
       join_group $inst $group
-      if {![catch {legalize_new_cells 0} message]} {
-        set done 1
-        break
+      if {[catch {legalize_new_cells 0} message]} { continue }
+      lassign [$inst getLocation] x1 y1
+      set moved [expr {double(abs($x1 - $x) + abs($y1 - $y)) / $dbu}]
+      if {$best eq "" || $moved < $best_moved} {
+        set best $group
+        set best_moved $moved
       }
+      if {$moved <= $::eco_near} { break }
     }
-    if {!$done} { return -code error "no place for [$inst getName]: $message" }
+    if {$best eq ""} { return -code error "no place for [$inst getName]: $message" }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    join_group $inst $best
+    legalize_new_cells 0
     $inst setPlacementStatus LOCKED
     lappend placed $inst
     set where [expr {[$inst getGroup] eq "NULL" ? "the free rows" : "region [[$inst getGroup] getName]"}]
-    puts "eco: [$inst getName] placed in $where"
+    puts [format "eco: %s placed in %s, %.1f um from its start" [$inst getName] $where $best_moved]
   }
   foreach inst $insts {
     if {[is_flop $inst]} { continue }
