@@ -15,7 +15,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth equiv clean-synth ci FORCE
+.PHONY: synth equiv clean-synth ci ci-eco FORCE
 
 # SYNTHESIS
 # The stamp is rewritten only when the content of an input changes, so the
@@ -63,8 +63,17 @@ SIGNOFF_CI_OUT := build/signoff_ci
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
 	python3 tests/model/run_all.py
+	$(MAKE) ci-eco
 	python3 -m unittest discover -s tests/unit
 	bash scripts/ci_flow.sh
+
+# ECO 1 in CI: the patches still apply to the 1.0 sources, the patched
+# model checks itself, and the ECO levels' lock, design and bench checks run
+# on the patched copy
+ci-eco: eco-patches-apply
+	cd $(ECO_SRC) && python3 tests/model/run_all.py
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_eco1
+	signoff run signoff/$(TOP)_revb_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_revb_eco1
 
 FORCE:
 include flow/backend.mk

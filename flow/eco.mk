@@ -7,7 +7,7 @@ ECO_DIR      := build/$(ECO_NAME)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(filter $(wildcard eco/*.patch),eco/rtl.patch eco/model.patch eco/tb.patch)
 ECO_DESIGN   := $(ECO_DIR)/design.json
-ECO_SOURCES   = design.json $(shell find rtl tb model tests/model -type f -not -name '*.pyc' | sort)
+ECO_SOURCES   = design.json $(shell find rtl tb model tests/model tests/cases -type f -not -name '*.pyc' | sort)
 
 .PHONY: eco-source eco-synth eco-patches-apply
 
@@ -18,7 +18,7 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp -r tests/model $(ECO_SRC)/tests/
+	cp -r tests/model tests/cases $(ECO_SRC)/tests/
 	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 -N -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply to the 1.0 sources"; exit 1; }; \
@@ -145,3 +145,9 @@ eco-clock-sinks: $(ECO_BUILD)/final.def scripts/eco_clock_sinks.tcl
 	    > $(CHECK_BUILD)/eco_clock_sinks.log 2>&1 || { tail -5 $(CHECK_BUILD)/eco_clock_sinks.log; exit 1; }
 	@cat $(CHECK_BUILD)/eco_clock_sinks.txt
 	@tail -1 $(CHECK_BUILD)/eco_clock_sinks.log
+
+# PICTURES
+# Each ECO layout beside its 1.0 picture in runs/
+.PHONY: $(PNR_REVISIONS:%=route-picture-%-$(ECO_NAME))
+$(PNR_REVISIONS:%=route-picture-%-$(ECO_NAME)): route-picture-%-$(ECO_NAME): flow/picture.tcl
+	$(call draw_layout,$(PNR_PREFIX)$*_$(ECO_NAME)/final.def,runs/route_$*_$(ECO_NAME).png,$@)
