@@ -9,3 +9,6 @@ check_placement -verbose
 
 save_stage 14_eco1_finish
 write_verilog -remove_cells $fill_cells $build_dir/14_eco1_finish.v
+
+# The flow's timing reports read the last stage's extraction
+extract_for_timing 14_eco1_finish

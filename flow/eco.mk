@@ -151,3 +151,20 @@ eco-clock-sinks: $(ECO_BUILD)/final.def scripts/eco_clock_sinks.tcl
 .PHONY: $(PNR_REVISIONS:%=route-picture-%-$(ECO_NAME))
 $(PNR_REVISIONS:%=route-picture-%-$(ECO_NAME)): route-picture-%-$(ECO_NAME): flow/picture.tcl
 	$(call draw_layout,$(PNR_PREFIX)$*_$(ECO_NAME)/final.def,runs/route_$*_$(ECO_NAME).png,$@)
+
+# WORST PATHS THROUGH THE NEW LOGIC
+# Each mode at each corner in a session of its own, for the run record
+ECO_PATHS_BUILD  := $(ECO_BUILD)/eco_paths
+ECO_PATHS_SCENES := func_slow func_typ func_fast shift_slow shift_fast
+
+$(ECO_PATHS_BUILD)/%.tsv: $(ECO_BUILD)/final.def scripts/eco_paths.tcl
+	@mkdir -p $(ECO_PATHS_BUILD)
+	$(CHECK_ENV) REPORT_STAGE=$(ECO_FINAL) REPORT_MODE=$(word 1,$(subst _, ,$*)) \
+	REPORT_CORNER=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@.tmp \
+	$(PNR) -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/eco_paths.tcl \
+	    > $(ECO_PATHS_BUILD)/$*.log 2>&1 || { tail -20 $(ECO_PATHS_BUILD)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS_SCENES:%=$(ECO_PATHS_BUILD)/%.tsv)
+	@cat $^
