@@ -152,3 +152,84 @@ Second review
      - The block acts on a rising ``reg_req`` and waits for it low after a
        reset. A request held through a reset is dropped.
      - ``test=reset_reg``, every run's host model
+
+Change 1 review (ECO 1, clip counter)
+-------------------------------------
+
+One round on the requirements, the change's plan (:doc:`plan`, section
+"Clipped words (ECO 1, release 1.1)") and the released design, by a reviewer
+with no part in the plan. No requirement was eased. ``ova_rx_eco1`` and
+``ova_rx_revb_eco1`` are the ECO levels of the base and the second revision;
+``runs/eco1.rst`` records the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Taking the nearest leaf of the same clock and clock gate puts the clip
+       pulse register on the front end's gated ``pipe_clk``. After 64 idle
+       cycles that gate is off, so a clipped word accepted in the restart
+       cycle never clocks the pulse register: the first word of every
+       restart goes uncounted, and the ECO netlist differs from the patched
+       RTL. The counter bits risk the engine's gated clock the same way.
+     - high
+     - Each new flip-flop takes a leaf of the net that clocks its RTL
+       neighbours (``u_adc_input.in_valid``, ``u_cfg_bridge.count_dropped``),
+       found by walking from the leaf's driver to the ``clk_core`` port
+       through no clock gate; the ECO stage stops where a neighbour's own
+       leaf is gated.
+     - ``test=clipped`` (a clipped word first after a stream stop and first
+       after a core reset); sign-off equivalence and ``rtl`` on both ECO
+       levels; the ECO's leaf report (``eco1_clock_leaves.txt``)
+   * - E2
+     - The tree was built to the kit's fanout limit of 8. Sixteen counter
+       bits on the nearest leaf take it from 8 sinks to 24, which fails
+       fanout and clock slew, and repair does not buffer clock nets.
+     - high
+     - Only ungated leaves with fewer than 8 loads whose driver stands
+       within 80 um qualify. Flops that find none share one new leaf
+       buffer, a copy of a neighbouring leaf buffer on that buffer's own
+       input net, named as a frozen exception.
+     - sign-off ``clocks`` and ``electrical`` (slew, capacitance, fanout) on
+       both ECO levels; ``make eco-clock-sinks`` (each new sink's arrival
+       against its leaf and the old registers)
+   * - E3
+     - "No start cell moved" contradicts the method: the 1.0 layout has fill
+       in every empty site, and the 1.0 repair rounds resize and move start
+       cells. Second-revision hold is +0.066 ns at ``u_adc_input.in_dx[11]``,
+       beside the new logic, so a repair round is likely.
+     - medium
+     - Fill is removed first and placed again last, and the frozen check
+       leaves it out. Start cells stay locked around every legalization.
+       The ECO's own repair round sizes only new cells (start cells are
+       ``dont_touch``) and puts buffers into free sites; the stage fails if
+       a start cell moved or changed its master.
+     - ``[frozen]`` placement and clock-tree items and the goals
+       ``cells_moved`` = 0 and ``cells_resized`` = 0 on both ECO levels
+   * - E4
+     - A counter that saturates and clears only at a core reset defeats
+       reading before and after a span: at one clipped word in 1,000 it
+       reaches 0xFFFF in about 1.3 s of stream, after which every span reads
+       the same.
+     - high
+     - Any write to ``CLIPPED`` clears it, performed at any time; a word
+       clipped in the clearing cycle is counted after the clear.
+     - ``test=clipped`` (clear during a span, clear in the cycle of a clipped
+       word, saturation at 0xFFFF and a clear after it, a clear while the
+       core is in reset)
+   * - E5
+     - The scan shift simulation takes chain lengths from the 1.0 stitch
+       report; with 17 more flip-flops its expected bits are off by the
+       added length, or the report is missing in the ECO's folder.
+     - medium
+     - The ECO's place stage writes its own chain report from the stitched
+       database, walking each chain from ``scan_in`` to ``scan_out``, and
+       the ECO levels' scan shift simulation reads it.
+     - ``make backend-checks`` on both ECO levels: the scan shift simulation
+       through all eight chains (chains 3 and 4 longer by the new flops)
