@@ -47,6 +47,39 @@ signoff`` from a clean checkout of ``ed571eb``, ``runs/signoff_3.rst``), read
 from the views and the session logs in ``build/views_base`` and
 ``build/views_revb``.
 
+Release 1.1: views with ECO 1
+-----------------------------
+
+Release 1.1 adds the clip counter ``CLIPPED`` (:doc:`interface`, section
+"Clipped words") to both revisions by ECO 1 on their released layouts. Its
+levels are ``ova_rx_eco1`` (base) and ``ova_rx_revb_eco1`` (second
+revision). ``make views`` builds the views of all four levels;
+``make views-base-eco1`` and ``make views-revb-eco1`` build one ECO level's
+into ``build/views_base_eco1/`` and ``build/views_revb_eco1/``, from
+``build/pnr_<revision>_eco1/final.*``, with the same files as above.
+
+Only the release 1.1 views carry the change. Against release 1.0's views of
+the same revision (the files of each level's views, compared with
+``diff`` after the ECO runs that ``runs/eco1.rst`` records):
+
+==============================  ===================================================================
+view                            release 1.1 against 1.0
+==============================  ===================================================================
+``ova_rx.lef``                  identical: same outline, pins and obstructions
+``ova_rx.gds``                  the ECO layout: new cells and rerouted nets inside the same outline
+``ova_rx.v``, ``ova_rx.cdl``    the ECO netlist: the 17 new flip-flops, the new logic, one new leaf
+                                buffer and the base's repair-round buffers
+``ova_rx_*.spef``               new, from the ECO layout's extraction
+``ova_rx_func.sdc``,            the same constraints; only the reference register that
+``ova_rx_shift.sdc``            ``-reference_pin`` names has changed
+``ova_rx_*.lib``                new timing models of the ECO layout, checked against its flat timing
+==============================  ===================================================================
+
+The top can therefore keep its floorplan and pin plan and swap the netlist,
+parasitics, models and GDS. The ports, their edges and order are those of
+release 1.0, and ``make compare-pins-eco1`` holds each ECO layout's die and
+pins identical to its 1.0 layout's.
+
 Placement in the top
 --------------------
 
