@@ -59,9 +59,10 @@ mutant-proof:
 # The sign-off command's own checks of the sources, the model's self-checks,
 # the Python unit tests, then the flow through placement with its checks
 SIGNOFF_CI_OUT := build/signoff_ci
+SIGNOFF_CI_JOBS ?= 8
 
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j $(SIGNOFF_CI_JOBS)
 	python3 tests/model/run_all.py
 	$(MAKE) ci-eco
 	python3 -m unittest discover -s tests/unit
@@ -72,8 +73,8 @@ ci:
 # on the patched copy
 ci-eco: eco-patches-apply
 	cd $(ECO_SRC) && python3 tests/model/run_all.py
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_eco1
-	signoff run signoff/$(TOP)_revb_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_revb_eco1
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_eco1 -j $(SIGNOFF_CI_JOBS)
+	signoff run signoff/$(TOP)_revb_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_revb_eco1 -j $(SIGNOFF_CI_JOBS)
 
 FORCE:
 include flow/backend.mk
