@@ -212,6 +212,16 @@ did not produce the figure.
      - 0
      - 0.884
      - ``signoff_3.rst``
+   * - ECO 1, both revisions
+     - 48,411 cells
+     - sign-off
+     - +0.409, +0.138
+     - 0
+     - +0.056, +0.055
+     - -
+     - 0
+     - 0.887
+     - ``eco1.rst``
 
 The CI placements differ from the first ones by ``repair_timing
 -skip_pin_swap``, without which the proof of the placed netlist against the
@@ -243,3 +253,7 @@ The rows of ``route_5.rst`` are full sign-off runs of the layouts routed with
 the flow of commit ``147f4ae``, which failed only the RTL check, on a loaded
 machine, and passed it alone. The release row is the clean-checkout ``make
 signoff`` of ``ed571eb``, which rebuilt the same two layouts byte for byte.
+
+The ECO 1 row is the sign-off runs of both ECO levels that ``eco1.rst``
+records; the ECO routes only the nets whose pins changed, so it has no
+global-routing overflow figure.
