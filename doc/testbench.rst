@@ -174,6 +174,82 @@ and 3, the same in every point, and 0xFF in words 1 to 3 of point 0. The
 case's gate is then loaded while idle, and the second span must match its
 expectation exactly.
 
+Clipped words (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``CLIPPED`` (``0x015``), and its bench is this one with the
+testbench patch of ECO 1 applied. The patch adds one run, ``clipped``, since
+sign-off allows twelve runs. Its nine parts run one after another, and
+``+test=clip_codes`` and the other part names below run one part alone. The
+bench counts every accepted word that holds ``0x2000`` or ``0x1FFF`` in a
+channel, and every run also reads ``CLIPPED`` with the other counters after
+reset and at the end. The cases hold no end codes, so the count there is 0,
+although the random data on idle cycles, with ``s_adc_tvalid`` low, holds
+them.
+
+=================  ==============================================================
+part               checks
+=================  ==============================================================
+``clip_codes``     each channel at ``0x2000`` and ``0x1FFF`` counts, and at
+                   ``0x2001``, ``0x1FFE``, ``0x3FFF``, ``0x0000`` or any code one
+                   bit from an end code it does not. Two or three clipped
+                   channels count once, and the padding bits are ignored.
+                   ``CLIPPED`` is read after every word.
+``clip_address``   the unused registers ``0x007`` to ``0x00F`` and ``0x016`` to
+                   ``0x01F`` read 0 with nonzero counters, and writes to them, to
+                   ``0x315`` and to table entries ``0x15`` leave ``CLIPPED`` alone
+``clip_dropped``   a clipped word dropped after a clean and after a clipped word,
+                   an accepted, dropped and accepted word in three cycles, valid
+                   held for 21 cycles with end codes on the dropped or on the
+                   accepted words, end codes with valid low, ``DROPPED``
+``clip_restart``   a clipped first word after stops of 62 to 66 and 400 empty
+                   cycles and the word after it, a clipped word six cycles after
+                   a core reset, and one right after a register-side reset
+``clip_timing``    the clear sweep below
+``clip_saturate``  65,539 clipped words, ``CLIPPED`` read at 0xFFFD, 0xFFFE and
+                   0xFFFF and held there, then cleared by a write and counting
+                   again
+``clip_in_reset``  a write and a read of ``CLIPPED`` during a core reset get
+                   ``reg_ack`` at once, set ``ACCESS_ERR`` and read 0, and a clear
+                   in flight at a core reset is acknowledged with
+                   ``ACCESS_ERR``. The count is 0 after both and then counts.
+``clip_resets``    a core reset after 40 clipped words clears the count, a
+                   register-side reset in clipped traffic keeps it, and each is
+                   followed by a read and then a clear of ``CLIPPED`` in the first
+                   ``clk_reg`` cycle after it ends. A clear cut by a
+                   register-side reset leaves 0 or the old count, and counting
+                   goes on.
+``clip_span``      clears while a span records and while it is in its transforms,
+                   with clipped words before and after, ``STATUS`` showing the
+                   span still running and no ``ACCESS_ERR``, and the span's words
+                   checked as in every run
+=================  ==============================================================
+
+The core's execute cycle cannot be seen at the ports, so the sweep holds it
+at one place relative to the request. Every access of the sweep is raised at
+a ``clk_reg`` edge 1.0 to 1.4 ns after a ``clk_core`` edge, which makes it reach the core on the same
+cycle after its request, and one clipped word is sent 0 to 23 cycles after
+the request. For each offset the sweep clears ``CLIPPED`` from a count of at
+least 2 and reads the result, then read it with the word at the same offset. A clear
+must leave 0 or 1, 0 for early words and 1 from some offset on, and a read
+must count the early words and miss the late ones. A read is taken to return
+the count held in its execute cycle, so the first word that it misses is the
+one whose pulse meets the clear, and at every offset exactly one of the two
+accesses must hold the word. On the RTL the clear keeps the word from offset
+12 on and the read sees it up to offset 11. With the reads raised 7 ns after
+a ``clk_core`` edge instead, they cross one cycle later and the sweep fails.
+
+An access raised in the first ``clk_reg`` cycle after a core reset may meet
+``core_down`` still asserted or not. The bench accepts both outcomes but holds
+each to its rules. An access answered within four cycles must read 0, set
+``ACCESS_ERR`` and leave the count alone, and one answered after the copy must
+not set ``ACCESS_ERR`` and, for a clear, must clear. On the RTL both are
+served after the copy. After a register-side reset the access must be served,
+so the read gives the exact count and the clear leaves 0.
+
+The ``clipped`` run takes 0.8 s, and the twelve runs take 9.1 s of simulation
+together. On the 1.0 RTL the run fails at its first clipped word.
+
 Figures
 -------
 
@@ -261,3 +337,9 @@ Limits
   edge of the rule, is not driven.
 - Scan ports are held at 0, and ``test_mode`` is raised only around one core
   reset, with ``scan_en`` low.
+- The clear sweep's window suits the stated clock periods. At another
+  ``+period_ns`` a request may reach the core on either of two cycles, and the
+  sweep can then fail with no fault in the design.
+- The first word after a core reset is sent six ``clk_core`` cycles after
+  ``rst_core_n`` rises, past the two-stage synchronizer. The specification
+  gives no earliest cycle.
