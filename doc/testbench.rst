@@ -247,8 +247,22 @@ not set ``ACCESS_ERR`` and, for a clear, must clear. On the RTL both are
 served after the copy. After a register-side reset the access must be served,
 so the read gives the exact count and the clear leaves 0.
 
-The ``clipped`` run takes 0.8 s, and the twelve runs take 9.1 s of simulation
-together. On the 1.0 RTL the run fails at its first clipped word.
+The ``clipped`` run takes about 1 s, and the twelve runs take about 10 s of
+simulation together. On the 1.0 RTL the run fails at its first clipped word.
+Sign-off's own draw of mutants seldom lands in the clip logic, so trial
+draws took mutants in ``adc_input``, ``cfg_bridge`` and ``ova_rx`` alone, over
+seven seeds.
+Two in the counter decode survived a first version of the run (one let
+``0x016`` to ``0x01F`` read as counters, the other ``0x007`` to ``0x00F``), and
+``clip_address`` was added for them. Every mutant in the clip pulse, the count,
+the clear and the read of ``0x015`` is now caught.
+The same trial draws left 64 distinct survivors in the release 1.0 logic of
+those three modules (25 in ``adc_input``, 29 in ``cfg_bridge``, 10 in
+``ova_rx``, among them the known ``held_state`` mutant), listed in
+``tests/mutant/eco1_trial_survivors.txt``. Sign-off's own draw, which these
+modules share with the rest of the design, catches 29 of 30. None of the 64
+has a better test yet, and none has been shown unobservable; they stand as
+misses of the bench.
 
 Figures
 -------
