@@ -19,8 +19,8 @@ ova_rx,timed_endpoints,31462
 ova_rx,wire_length_um,3.31076e+06
 ova_rx_eco1,bench_point_cycles,24
 ova_rx_eco1,bench_span_cycles,148976
-ova_rx_eco1,bench_span_from_ns,244336
-ova_rx_eco1,bench_span_to_ns,1.67673e+06
+ova_rx_eco1,bench_span_from_ns,244653
+ova_rx_eco1,bench_span_to_ns,1.67705e+06
 ova_rx_eco1,cell_area_um2,887046
 ova_rx_eco1,core_area_um2,4.10481e+06
 ova_rx_eco1,die_area_um2,4.16798e+06
@@ -30,7 +30,7 @@ ova_rx_eco1,exceptions,16
 ova_rx_eco1,hold_slack_ns,0.056463
 ova_rx_eco1,max_delays_ns,48.691
 ova_rx_eco1,period_ns,9.615
-ova_rx_eco1,power_mw,56.6496
+ova_rx_eco1,power_mw,56.6411
 ova_rx_eco1,setup_slack_ns,0.408977
 ova_rx_eco1,span_cycles_over_jones,99824
 ova_rx_eco1,synth_cells,48411
@@ -56,8 +56,8 @@ ova_rx_revb,timed_endpoints,31462
 ova_rx_revb,wire_length_um,3.29549e+06
 ova_rx_revb_eco1,bench_point_cycles,24
 ova_rx_revb_eco1,bench_span_cycles,148976
-ova_rx_revb_eco1,bench_span_from_ns,244336
-ova_rx_revb_eco1,bench_span_to_ns,1.67673e+06
+ova_rx_revb_eco1,bench_span_from_ns,244653
+ova_rx_revb_eco1,bench_span_to_ns,1.67705e+06
 ova_rx_revb_eco1,cell_area_um2,886895
 ova_rx_revb_eco1,core_area_um2,3.95452e+06
 ova_rx_revb_eco1,die_area_um2,4.01676e+06
@@ -67,7 +67,7 @@ ova_rx_revb_eco1,exceptions,16
 ova_rx_revb_eco1,hold_slack_ns,0.055117
 ova_rx_revb_eco1,max_delays_ns,48.691
 ova_rx_revb_eco1,period_ns,9.615
-ova_rx_revb_eco1,power_mw,56.7647
+ova_rx_revb_eco1,power_mw,56.7562
 ova_rx_revb_eco1,setup_slack_ns,0.138415
 ova_rx_revb_eco1,span_cycles_over_jones,99824
 ova_rx_revb_eco1,synth_cells,48411
