@@ -133,7 +133,8 @@ needed no repair round.
 Before and after
 ----------------
 
-Sign-off figures of 1.0 (``signoff_3.rst``) and ECO 1:
+Sign-off figures of 1.0 (``signoff_3.rst``) and ECO 1 (the release 1.1 run,
+``signoff_4.rst``, which rebuilt the same ECO layouts byte for byte):
 
 ==============================  =========  =========  =========  =========
 figure                          base 1.0   base ECO   revb 1.0   revb ECO
@@ -145,7 +146,7 @@ hold, scan shift, fast (ns)     +0.052     +0.056     +0.053     +0.055
 synthesized cells               48,325     48,411     48,325     48,411
 placed cell area (mm2)          0.884      0.887      0.884      0.887
 wire (m)                        3.311      3.349      3.295      3.330
-power on the workload (mW)      56.50      56.65      56.62      56.77
+power on the workload (mW)      56.50      56.64      56.62      56.76
 clock skew (ns)                 0.409      0.409      0.587      0.587
 static IR drop                  0.084%     0.084%     0.083%     0.083%
 DRC, LVS                        clean      clean      clean      clean
