@@ -1,7 +1,7 @@
 ECO 1: clip counter on both released layouts
 ============================================
 
-ECO 1 adds ``CLIPPED`` (0x015, :doc:`../doc/interface`, section "Clipped
+ECO 1 adds ``CLIPPED`` (0x015, ``doc/interface.rst``, section "Clipped
 words") to the routed databases of release 1.0 of both outline revisions.
 The patches in ``eco/`` go onto a copy of the 1.0 sources under
 ``build/eco1/src``, the 1.0 synthesis script synthesizes the copy, and the
