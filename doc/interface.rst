@@ -131,7 +131,10 @@ address    name            access  reset        function
   keeps only its wrapped phase, below one turn, so a smaller start can lie
   behind it and its crossing is then lost as a grid overrun.
 - Counters are 16 bits, saturate at 0xFFFF, and are cleared only by the core
-  reset, ``CLIPPED`` also by a write. Reads of them always succeed.
+  reset, ``CLIPPED`` also by a write. Reads of them succeed whenever the core
+  is out of reset, busy or not. While the core is in reset a read of any
+  counter, ``CLIPPED`` included, is refused as every access but a ``STATUS``
+  read is. It returns 0 and sets ``ACCESS_ERR``.
 - ``IDLE`` is 1 when ``RUN`` is 0 and no span is in progress.
   ``CORE_RESET`` is 1 while the core is in reset; ``IDLE`` then reads 0.
   ``STATUS`` reads always succeed.
@@ -181,12 +184,13 @@ Accesses that can meet
 case                                           outcome
 =============================================  ==============================================================
 write to ``CTRL``, any time                    always performed; clearing ``RUN`` lets the span in progress finish
-read of ``STATUS`` or a counter, any time      always performed
+read of ``STATUS``, any time                   always performed
+read of a counter while the core runs          always performed, busy or not
 write to ``CLIPPED``, any time                 always performed; the count goes to 0
 write to ``CLIPPED`` with a clipped word       the word is counted after the clear, so the count is 1
 write of ``STATUS`` bit 1                      clears ``ACCESS_ERR``
 configuration or table access while not idle   ``reg_ack`` given, no effect, a read returns 0, ``ACCESS_ERR`` set
-any access while the core is in reset          ``reg_ack`` given at once, no effect, read returns 0, ``ACCESS_ERR`` set (``STATUS`` reads aside)
+any access while the core is in reset          ``reg_ack`` given at once, no effect, read returns 0, ``ACCESS_ERR`` set (``STATUS`` reads aside, counter reads included)
 access in flight at a core reset               ``reg_ack`` given with no effect, ``ACCESS_ERR`` set
 access in flight at a register-side reset      no ``reg_ack``; performed at most once (see :doc:`plan`)
 write to ``CLIPPED`` at a core reset           ``reg_ack`` given, ``ACCESS_ERR`` set; the reset clears the count
@@ -199,6 +203,51 @@ sweep longer than 2,048 points                 points past 2,048 are not recorde
 third grid crossing in one word                point lost and counted; in a recorded sweep the span is abandoned
 =============================================  ==============================================================
 
-After each reset ends the register side copies its register file (``CTRL`` and
-the configuration) to the core before it serves the host, so the first access
+Reset release
+-------------
+
+Each reset port is released through two flip-flop stages on the clock of the
+logic behind it (see :doc:`plan`, Clocks and resets). Below, edge 1 is the
+first rising edge of the named clock after the reset port rises, and a reset
+port must rise at least the flip-flops' recovery time before an edge for that
+edge to count as edge 1. A word or a request "at edge n" is one that the port
+samples at that edge, so it was driven in the cycle that edge ends.
+
+ADC port after ``rst_core_n`` rises (``clk_core`` edges):
+
+=============  ===================================================================
+edge           word with ``s_adc_tvalid`` high
+=============  ===================================================================
+while low      ignored
+1 and 2        ignored, as in the reset: not accepted, not counted in ``DROPPED``
+               or ``CLIPPED``, and its ``tuser`` and ``tlast`` have no effect
+3              accepted, the first word after the reset. It is no restart, it
+               counts as the first of the 16 words of readiness, and from here on
+               the usual rules hold (a word at edge 4 is dropped)
+=============  ===================================================================
+
+A register-side reset alone does not touch the ADC port, which goes on
+accepting and counting words throughout it. In ``test_mode`` both
+synchronizers are bypassed, so the word at edge 1 is the first one accepted.
+
+Register port after a reset (``clk_reg`` edges). ``reg_req`` is raised after
+one edge and first sampled at the next:
+
+=========================  =====================================================================
+request first sampled at   outcome
+=========================  =====================================================================
+``rst_core_n`` rising:
+up to edge 1               refused as in the reset: ``reg_ack`` at once, ``reg_rdata`` 0 and
+                           ``ACCESS_ERR`` set (a ``STATUS`` read answers with ``CORE_RESET`` set)
+edge 2 or later            served after the copy below, with no ``ACCESS_ERR`` from the reset
+``rst_reg_n`` rising:
+held high through it       dropped, never acknowledged; the host must lower ``reg_req`` first
+edge 1 or later            served after the copy below (if ``reg_req`` was low at some edge
+                           before), with the register file at its defaults
+=========================  =====================================================================
+
+So an access raised in the first ``clk_reg`` cycle after either reset ends,
+the cycle that begins at edge 1, is always served, never refused. After each
+reset ends the register side copies its register file (``CTRL`` and the
+configuration) to the core before it serves the host, so the first access
 after a reset is acknowledged a few tens of cycles later than usual.

@@ -61,6 +61,29 @@ What each reset does alone:
   sticky access error. When the core comes up again, the register side first
   sends its whole register file to the core, then serves the host.
 
+Release, cycle by cycle. Count the edges of a synchronizer's clock from the
+first one at least a recovery time after the reset port rises. The first
+stage is set at edge 1 and the second at edge 2, so the synchronized reset
+ends just after edge 2 and every flip-flop that it resets still holds at
+edge 2.
+
+- Core, on ``clk_core``. The ADC input registers sample their first word at
+  edge 3, so words at edges 1 and 2 are lost as in the reset. The word of edge
+  3 is accepted in the cycle after it and reaches the word registers at edge
+  4, so a word at edge 4 is dropped. It is no restart (the stop detector
+  starts out running, not stopped) and is word 1 of readiness.
+- ``core_down``, on ``clk_reg``. It falls just after edge 2. A host request
+  taken at edge 1 or before is still pending at edge 2 and is refused there.
+  One taken at edge 2 sees ``core_down`` low at edge 3 and waits behind the
+  copy of the register file, which ``core_down`` has re-armed.
+- Register side, on ``clk_reg``. The request edge detector runs from edge 3
+  and takes a request then if ``reg_req`` was low at some edge before, so a
+  request raised after edge 1 waits behind the copy of the defaults.
+
+:doc:`interface` gives the outcomes at the ports. An access raised in the
+first ``clk_reg`` cycle after either reset ends is served. In ``test_mode``
+the synchronizers are bypassed and the ADC input registers sample at edge 1.
+
 A host access in flight when a reset arrives has this outcome:
 
 - At a core reset: the access completes with the error bit set and
