@@ -80,7 +80,8 @@
       "+test=overrun",
       "+test=restart",
       "+test=lowlevel",
-      "+test=tone256"
+      "+test=tone256",
+      "+test=directed"
     ],
     "timescale": "1ns/1ps"
   },
