@@ -57,7 +57,8 @@ mutant-proof:
 
 # CI
 # The sign-off command's own checks of the sources, the model's self-checks,
-# the Python unit tests, then the flow through placement with its checks
+# both benches at the speed grade's clock, the Python unit tests, then the
+# flow through placement with its checks
 SIGNOFF_CI_OUT := build/signoff_ci
 SIGNOFF_CI_JOBS ?= 8
 
@@ -65,6 +66,7 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j $(SIGNOFF_CI_JOBS)
 	python3 tests/model/run_all.py
 	$(MAKE) ci-eco
+	$(MAKE) bench-speed
 	python3 -m unittest discover -s tests/unit
 	bash scripts/ci_flow.sh
 
@@ -75,6 +77,21 @@ ci-eco: eco-patches-apply
 	cd $(ECO_SRC) && python3 tests/model/run_all.py
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_eco1 -j $(SIGNOFF_CI_JOBS)
 	signoff run signoff/$(TOP)_revb_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_revb_eco1 -j $(SIGNOFF_CI_JOBS)
+
+# BENCH AT THE SPEED GRADE'S CLOCK
+# Both benches run every run on their RTL with clk_core at SPEED_PERIOD, so a
+# bench frozen now is known to serve the faster grade
+SPEED_PERIOD ?= 8.741
+SPEED_DIR    := build/speed
+
+.PHONY: bench-speed
+bench-speed: eco-source
+	python3 scripts/bench_period.py --design $(DESIGN) --config signoff/$(TOP).toml \
+	    --period $(SPEED_PERIOD) --out $(SPEED_DIR)/base
+	signoff run $(SPEED_DIR)/base/$(TOP).toml --only design,bench --out $(SPEED_DIR)/base/signoff -j $(SIGNOFF_CI_JOBS)
+	python3 scripts/bench_period.py --design $(ECO_DESIGN) --config signoff/$(TOP)_eco1.toml \
+	    --period $(SPEED_PERIOD) --out $(SPEED_DIR)/eco1
+	signoff run $(SPEED_DIR)/eco1/$(TOP)_eco1.toml --only design,bench --out $(SPEED_DIR)/eco1/signoff -j $(SIGNOFF_CI_JOBS)
 
 FORCE:
 include flow/backend.mk
