@@ -93,6 +93,28 @@ bench-speed: eco-source
 	    --period $(SPEED_PERIOD) --out $(SPEED_DIR)/eco1
 	signoff run $(SPEED_DIR)/eco1/$(TOP)_eco1.toml --only design,bench --out $(SPEED_DIR)/eco1/signoff -j $(SIGNOFF_CI_JOBS)
 
+# TRIAL MUTANT DRAWS
+# Mutants limited to one set of modules, seeds 1 to 7, on a copy of the
+# patched sources; each set's survivor file in tests/mutant/ is rewritten
+# from the draws. About an hour on 12 cores, so CI leaves it out.
+TRIAL_SETS ?= eco1 fft span farrow writer
+TRIAL_DIR  ?= build/trial/now
+TRIAL_JOBS ?= 3
+
+.PHONY: trial-mutants
+trial-mutants: eco-source
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	cp -r $(ECO_SRC) $(TRIAL_DIR)/src
+	python3 scripts/eco_design.py --root $(TRIAL_DIR)/src --out $(TRIAL_DIR)/design.json
+	for set in $(TRIAL_SETS); do for seed in 1 2 3 4 5 6 7; do echo $$set $$seed; done; done | \
+	    xargs -P $(TRIAL_JOBS) -L 1 sh -c 'python3 scripts/trial_mutants.py draw $$0 $$1 --work $(TRIAL_DIR)'
+	for set in $(TRIAL_SETS); do \
+	    python3 scripts/trial_mutants.py table $$set --work $(TRIAL_DIR) \
+	        --before tests/mutant/$${set}_trial_survivors.txt > $(TRIAL_DIR)/$$set.txt || exit 1; \
+	    cp $(TRIAL_DIR)/$$set.txt tests/mutant/$${set}_trial_survivors.txt; \
+	done
+
 FORCE:
 include flow/backend.mk
 include flow/views.mk

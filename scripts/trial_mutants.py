@@ -110,7 +110,9 @@ def read_before(path):
     for line in Path(path).read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
-        change = line.split(" | ")[-1].strip()
+        # outcome | seeds | change, where only the change may hold a bar
+        change = line if line.startswith("rtl/") else line.split(" | ", 2)[-1]
+        change = change.strip()
         if not re.match(r"rtl/\w+\.sv:\d+: ", change):
             sys.exit(f"trial_mutants.py: {path}: unparsed line {line!r}")
         changes.append(change)

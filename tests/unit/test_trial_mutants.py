@@ -13,6 +13,7 @@ SURVIVED = '1,control,survived,,"../../x/src/rtl/span_control.sv:168: span_done 
 PROVED = '2,all,equivalent,,"../../x/src/rtl/span_control.sv:90: idle inverted"\n'
 BEFORE = """# earlier file
 open: survives | 1 | rtl/span_control.sv:83: job_record stuck at 1
+open: survives | 2 | rtl/span_control.sv:47: 'start | busy' stuck at 1
 rtl/span_control.sv:17: run stuck at 0
 """
 OUTCOMES = "change,outcome,reason\nrtl/span_control.sv:17: run stuck at 0,unreached,needs 70000 spans\n"
@@ -39,7 +40,8 @@ class TrialMutantsTest(unittest.TestCase):
         self.assertIn("caught by test=directed | 1,2,3,4,5,6,7 | rtl/span_control.sv:83: job_record stuck at 1", lines)
         self.assertIn("unreached: needs 70000 spans | - | rtl/span_control.sv:17: run stuck at 0", lines)
         self.assertIn("open: survives | 1,2,3,4,5,6,7 | rtl/span_control.sv:168: span_done is never reset", lines)
-        self.assertEqual(lines[-1], "# 3 survivors: 1 caught, 1 open, 1 unreached")
+        self.assertIn("open: not drawn again | - | rtl/span_control.sv:47: 'start | busy' stuck at 1", lines)
+        self.assertEqual(lines[-1], "# 4 survivors: 1 caught, 2 open, 1 unreached")
 
     def test_missing_draw_fails(self):
         result = self.run_table(seeds=range(1, 7))
