@@ -246,6 +246,10 @@ edge 1 or later            served after the copy below (if ``reg_req`` was low a
                            before), with the register file at its defaults
 =========================  =====================================================================
 
+A refused access is answered at once: ``reg_ack`` is driven high at the
+first ``clk_reg`` edge after the one that samples the request. A served access
+after a reset waits for the copy, some 40 cycles.
+
 So an access raised in the first ``clk_reg`` cycle after either reset ends,
 the cycle that begins at edge 1, is always served, never refused. After each
 reset ends the register side copies its register file (``CTRL`` and the

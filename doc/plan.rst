@@ -76,9 +76,10 @@ edge 2.
   taken at edge 1 or before is still pending at edge 2 and is refused there.
   One taken at edge 2 sees ``core_down`` low at edge 3 and waits behind the
   copy of the register file, which ``core_down`` has re-armed.
-- Register side, on ``clk_reg``. The request edge detector runs from edge 3
-  and takes a request then if ``reg_req`` was low at some edge before, so a
-  request raised after edge 1 waits behind the copy of the defaults.
+- Register side, on ``clk_reg``. The request edge detector is enabled at
+  edge 3 and takes a request from edge 4 on, if ``reg_req`` was low at some
+  edge before, so a request raised after edge 1 waits behind the copy of the
+  defaults.
 
 :doc:`interface` gives the outcomes at the ports. An access raised in the
 first ``clk_reg`` cycle after either reset ends is served. In ``test_mode``
