@@ -8,7 +8,8 @@ A draw is the sign-off command's mutants check on the release 1.1 level, with
 every module outside the set kept free of mutants. The table lists each
 mutant that survived a draw in DIR or that FILE (the set's earlier survivor
 file) lists, with the run that catches it in DIR's draws, or the outcome that
-tests/mutant/outcomes.csv gives for it.
+tests/mutant/outcomes.csv gives for it (a proof, a reason why no run reaches
+it, an argument that no output changes, or why it stays open).
 """
 import argparse
 import csv
@@ -26,6 +27,11 @@ SETS = {
     "writer": ["record_writer"],
 }
 SEEDS = range(1, 8)
+
+# proved: a proof run by a tool; unreached: no run within the bench's time
+# reaches it; argued: no output changes by an argument from the RTL, not
+# machine-checked; open: none of these, with the reason
+KINDS = ("proved", "unreached", "argued", "open")
 BASE_CONFIG = Path("signoff/ova_rx_eco1.toml")
 
 
@@ -97,8 +103,8 @@ def read_outcomes(path):
     outcomes = {}
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
-            if row["outcome"] not in ("proved", "unreached", "no output"):
-                sys.exit(f"trial_mutants.py: {path}: outcome {row['outcome']!r} is not proved, unreached or no output")
+            if row["outcome"] not in KINDS:
+                sys.exit(f"trial_mutants.py: {path}: outcome {row['outcome']!r} is not one of {', '.join(KINDS)}")
             if not row["reason"].strip():
                 sys.exit(f"trial_mutants.py: {path}: no reason for {row['change']}")
             outcomes[row["change"]] = (row["outcome"], row["reason"])
@@ -129,22 +135,22 @@ def table(args):
     print(f"# Survivors of trial mutant draws limited to {', '.join(SETS[args.set])},")
     print("# seeds 1 to 7, on the release 1.1 level with its bench, and what became of")
     print("# each. Written by scripts/trial_mutants.py from the draws and from")
-    print("# tests/mutant/outcomes.csv, which gives the proved and unreached ones.")
+    print("# tests/mutant/outcomes.csv, which gives the proved, unreached, argued and open ones.")
     print("# outcome | seeds that drew it | change")
     counts = {}
     for change in survivors:
         seeds = sorted({s for s, _, _ in now.get(change, [])})
         runs = sorted({r for _, verdict, r in now.get(change, []) if verdict in ("caught", "hung") and r})
         survived = any(verdict == "survived" for _, verdict, _ in now.get(change, []))
-        if change in outcomes:
+        if runs and not survived:
+            kind, outcome = "caught", "caught by " + ", ".join(runs)
+        elif change in outcomes:
             kind, reason = outcomes[change]
             outcome = f"{kind}: {reason}"
         elif any(verdict == "equivalent" for _, verdict, _ in now.get(change, [])):
             kind, outcome = "proved", "proved: no output changes (the draw's own proof)"
         elif survived:
             kind, outcome = "open", "open: survives"
-        elif runs:
-            kind, outcome = "caught", "caught by " + ", ".join(runs)
         else:
             kind, outcome = "open", "open: not drawn again"
         counts[kind] = counts.get(kind, 0) + 1
