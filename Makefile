@@ -51,9 +51,16 @@ equiv: $(SYNTH_NETLIST)
 # the block, by k-induction over the front end
 MUTANT ?= tests/mutant/held_state_on_accept.patch
 
-.PHONY: mutant-proof
+.PHONY: mutant-proof word-proof
 mutant-proof:
 	bash tests/mutant/prove.sh $(MUTANT) build/mutant_proof
+
+# The same for a mutant of the word registers, whose outputs need agree only
+# while word_valid is high; WORD_TASKS picks the steps
+WORD_TASKS ?= input hilbert grid resampler
+
+word-proof:
+	bash tests/mutant/prove_word.sh $(MUTANT) build/word_proof $(WORD_TASKS)
 
 # CI
 # The sign-off command's own checks of the sources, the model's self-checks,
