@@ -184,7 +184,7 @@ with no part in the plan. No requirement was eased. ``ova_rx_eco1`` and
        found by walking from the leaf's driver to the ``clk_core`` port
        through no clock gate; the ECO stage stops where a neighbour's own
        leaf is gated.
-     - ``test=clipped`` (a clipped word first after a stream stop and first
+     - ``test=directed``, clip parts (a clipped word first after a stream stop and first
        after a core reset); sign-off equivalence and ``rtl`` on both ECO
        levels; the ECO's leaf report (``eco1_clock_leaves.txt``)
    * - E2
@@ -220,7 +220,7 @@ with no part in the plan. No requirement was eased. ``ova_rx_eco1`` and
      - high
      - Any write to ``CLIPPED`` clears it, performed at any time; a word
        clipped in the clearing cycle is counted after the clear.
-     - ``test=clipped`` (clear during a span, clear in the cycle of a clipped
+     - ``test=directed``, clip parts (clear during a span, clear in the cycle of a clipped
        word, saturation at 0xFFFF and a clear after it, a clear while the
        core is in reset)
    * - E5
@@ -233,3 +233,72 @@ with no part in the plan. No requirement was eased. ``ova_rx_eco1`` and
        the ECO levels' scan shift simulation reads it.
      - ``make backend-checks`` on both ECO levels: the scan shift simulation
        through all eight chains (chains 3 and 4 longer by the new flops)
+
+Release 1.1 bench review
+------------------------
+
+One round on the testbench of release 1.1, before it is frozen for the speed
+grade (``clk_core`` at 8.741 ns). The findings ask for a stronger bench, and
+neither the RTL nor a layout changed for them. The directed run's parts are
+listed in :doc:`testbench`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The interface said both that counter reads always succeed and that
+       any access while the core is in reset, ``STATUS`` reads aside, returns
+       0 and sets ``ACCESS_ERR``. The bench checked only the value, so a read
+       that returned the count, or 0 without the error, passed.
+     - medium
+     - A counter read, ``CLIPPED`` included, is refused while the core is in
+       reset like every access but a ``STATUS`` read: 0 and ``ACCESS_ERR``.
+       The interface's register notes and its table of accesses now say so.
+     - ``test=directed`` part ``reset_counters`` (each counter alone in its
+       own core reset, with a nonzero count behind it); ``test=reset_core``
+       (``SPANS`` at 1 read in a core reset)
+   * - F2
+     - Trial mutant draws limited to ``adc_input``, ``cfg_bridge`` and
+       ``ova_rx`` left 64 survivors in their release 1.0 logic with no
+       better test.
+     - medium
+     - Each survivor gets a check that fails on it, a proof, or a written
+       reason, and the units that the speed grade retimes get draws of their
+       own.
+     - ``test=directed`` parts ``front_...``, ``bridge_...``, ``top_...``,
+       ``fft_...`` and ``units_...``; the survivor files in
+       ``tests/mutant/``, rewritten by ``make trial-mutants``
+   * - F3
+     - The ECO bench's ``CLIPPED`` clear sweep assumed one execute cycle
+       for a request raised at a fixed phase. At another ``+period_ns`` a
+       request may reach the core on either of two cycles, and the sweep
+       failed or hung with no fault in the design (8.0, 8.08, 9.0, 9.32 and
+       10.0 ns).
+     - medium
+     - The sweep raises every access in a phase window worked out from the
+       measured periods, finds the clear cycle from the reads and confirms
+       the boundary twice.
+     - ``test=directed`` part ``clip_timing`` in the ECO bench, passing from
+       8.0 to 10.0 ns and failing on a lost pulse at four periods;
+       ``make bench-speed`` in CI (both benches at 8.741 ns)
+   * - F4
+     - The first ADC word after a core reset was sent six ``clk_core``
+       cycles after ``rst_core_n`` rose, and the specification gave no
+       earliest cycle. The requirements ask for an access in the first cycle
+       after each reset ends, at every port.
+     - medium
+     - The interface's Reset release section gives the outcome of an ADC
+       word at each edge from ``rst_core_n`` rising (edges 1 and 2
+       ignored, edge 3 the first word) and of a register request in the
+       first ``clk_reg`` cycles after either reset; the plan derives both
+       from the synchronizers.
+     - ``test=directed`` parts ``reset_adc_edges``, ``reset_adc_ready``,
+       ``reset_first_access`` and ``clip_restart``; ``test=reset_core`` and
+       ``test=reset_reg``
+

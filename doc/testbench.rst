@@ -129,15 +129,17 @@ run                case        spans  checks                                    
                                       first sweep it can, span and point timing
 ``backpressure``   workload    1      random ``m_res_tready`` with stalls of up to 420
                                       cycles, stream rules, no lost or repeated word
-``reset_core``     workload    1      core reset in the transforms, accesses during it     R3, R7, S4
-                                      and in the first ``clk_reg`` cycle after, counters
+``reset_core``     workload    1      core reset in the transforms, accesses during it     R3, R7, S4,
+                                      and in the first ``clk_reg`` cycle after, which      F1, F4
+                                      must be served after the copy, counters
                                       cleared, ``RUN`` restored and a span with ``RUN``
                                       not written again, then a core reset that cuts a
                                       table write, which must leave the entry unchanged,
                                       then a core reset in ``test_mode`` (``scan_en``
                                       low) in which a ``STATUS`` read must complete at
                                       once with ``CORE_RESET`` set, after a ``CTRL`` read
-                                      with ones as write data, so ``RUN`` must stay 0
+                                      with ones as write data, so ``RUN`` must stay 0,
+                                      and ``SPANS`` at 1 read during a last core reset
 ``reset_reg``      workload    1      register reset in capture 0 during a read, with      R3, S4, S6
                                       ``reg_req`` held high through it and after, a
                                       second one with an access in the first cycle
@@ -159,6 +161,8 @@ run                case        spans  checks                                    
 ``lowlevel``       lowlevel    2      device response 40 dB down, gaps of 2 to 12 cycles   R6
 ``tone256``        tone256     1      energy at bin 256, twiddle ``k = 256``, gaps of 2    R5
                                       to 12 cycles
+``directed``       workload    2      short parts one after another, each starting from    F1 to F4
+                                      both resets (below)
 =================  ==========  =====  ===================================================  ==========
 
 A case run takes every candidate pair of its case (three at most). The first
@@ -174,13 +178,82 @@ and 3, the same in every point, and 0xFF in words 1 to 3 of point 0. The
 case's gate is then loaded while idle, and the second span must match its
 expectation exactly.
 
+Directed parts
+~~~~~~~~~~~~~~
+
+The ``directed`` run plays short parts one after another, and ``+test=NAME``
+runs one part alone. Each starts from both resets. They are written from the
+interface's rules, aimed at places that the case runs do not reach, most of
+them found by trial mutant draws (see Mutants below). Parts that drive their
+own words and counters read the counters themselves instead of asking the
+span model, and the two span parts check their result words themselves with
+the span model's monitor off. The register-port watcher of the ``top_``
+parts needs ``reg_ack`` and ``reg_rdata`` to change only at rising ``clk_reg``
+edges.
+
+==========================  =============================================================
+part                        checks
+==========================  =============================================================
+``reset_counters``          each counter, ``0x015`` included, read alone during its own
+                            core reset with nonzero counts behind it: 0 at once,
+                            ``ACCESS_ERR`` and ``CORE_RESET`` set
+``reset_first_access``      a request sampled at ``clk_reg`` edge 1 after ``rst_core_n``
+                            rises is refused at once (counter, ``STATUS`` and a write); one
+                            raised after edge 1 is served after the copy, after either
+                            reset, with the copied ``GRID_STEP``
+``reset_adc_edges``         words at ``clk_core`` edges 1 to 3 after a core reset give
+                            ``DROPPED`` 0 and their markers no skipped sweep; words at
+                            edges 1 to 4 give ``DROPPED`` 1
+``reset_adc_ready``         with ``RUN`` set, a state-0 first word as accepted word 17
+                            after a core reset opens a span and as word 16 is skipped
+``front_release``           a word with a marker and ``tlast`` at edge 2 has no effect, and
+                            the word at edge 3 counts as word 1 of readiness
+``front_stop``              a first word after 63 empty cycles is ready, one after 64 is
+                            a restart and not ready, then words 16 and 17 after it
+``front_drain``             one word past ``GRID_START`` with ``GRID_STEP`` 0 before a
+                            stop: 2 points and 62 overruns, and ``OVERRUNS`` stays at 62
+                            while the stream is stopped
+``front_short``             a state-0 sweep of exactly 2,047 points closed by a state-1
+                            first word abandons the span
+``bridge_config``           every configuration register at all ones, zero,
+                            0xAAAA_AAAA, 0x5555_5555 and single bits, upper bits ignored
+``bridge_tables``           taper and twiddle writes and reads in both orders, write
+                            answers read as 0
+``bridge_refused_write``    a table write refused with ``RUN`` set, then a register-side
+                            reset after its ``reg_ack``: the entry is unchanged
+``bridge_core_cut``         a core reset at 50 points 6 ns apart across a table write:
+                            refused leaves the old entry, served the old or the new
+``bridge_run_cut``          the same across a ``CTRL`` write of ``RUN``, with sweeps
+                            after the reset
+``bridge_grid_step``        ``GRID_START`` whole turns behind the phase with
+                            ``GRID_STEP`` bits 22 and 30 set: the lost points
+``bridge_counters``         every counter exact after 8, 2,048 and 4,096 events
+``bridge_saturate``         16,384 and 65,535 abandoned spans and four more, 65,535
+                            skipped sweeps and four more, every counter held at 0xFFFF
+``top_adc_edge``            words held across a falling ``clk_core`` edge are sampled at
+                            the rising one (``DROPPED``)
+``top_release``             words at the release edges with ``test_mode`` low and high,
+                            and a request sampled at ``clk_reg`` edge 1 refused
+``top_reg_down``            a ready state-0 sweep sent inside a long register-side reset
+                            is skipped and no span opens
+``top_span``                both sweeps of exactly 2,048 points, the last one in the end
+                            cycle, and a twiddle table that pins the block exponent: the
+                            result words' form, and outputs that change only at rising
+                            clock edges
+``fft_level_span``          constant detector levels on a steady fringe, so each record
+                            holds one value: every result word worked out by the bench
+                            from the transform rules, shifts of 2 in forward and inverse
+                            stages, and the time to the first result word
+==========================  =============================================================
+
 Clipped words (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 adds ``CLIPPED`` (``0x015``), and its bench is this one with the
-testbench patch of ECO 1 applied. The patch adds one run, ``clipped``, since
-sign-off allows twelve runs. Its nine parts run one after another, and
-``+test=clip_codes`` and the other part names below run one part alone. The
+testbench patch of ECO 1 applied. The patch adds nine parts to the end of the
+``directed`` run, so the bench keeps its twelve runs. ``+test=clipped`` runs
+the nine alone, and ``+test=clip_codes`` and the other part names below run
+one part alone. The
 bench counts every accepted word that holds ``0x2000`` or ``0x1FFF`` in a
 channel, and every run also reads ``CLIPPED`` with the other counters after
 reset and at the end. The cases hold no end codes, so the count there is 0,
@@ -203,8 +276,10 @@ part               checks
                    held for 21 cycles with end codes on the dropped or on the
                    accepted words, end codes with valid low, ``DROPPED``
 ``clip_restart``   a clipped first word after stops of 62 to 66 and 400 empty
-                   cycles and the word after it, a clipped word six cycles after
-                   a core reset, and one right after a register-side reset
+                   cycles and the word after it, clipped words at ``clk_core``
+                   edges 1 to 3 after a core reset (count 1), clipped words at
+                   edges 1, 2 and 4 with a clean one at edge 3 (count 0), and a
+                   clipped word right after a register-side reset
 ``clip_timing``    the clear sweep below
 ``clip_saturate``  65,539 clipped words, ``CLIPPED`` read at 0xFFFD, 0xFFFE and
                    0xFFFF and held there, then cleared by a write and counting
@@ -225,30 +300,34 @@ part               checks
                    checked as in every run
 =================  ==============================================================
 
-The core's execute cycle cannot be seen at the ports, so the sweep holds it
-at one place relative to the request. Every access of the sweep is raised at
-a ``clk_reg`` edge 1.0 to 1.4 ns after a ``clk_core`` edge, which makes it reach the core on the same
-cycle after its request, and one clipped word is sent 0 to 23 cycles after
-the request. For each offset the sweep clears ``CLIPPED`` from a count of at
-least 2 and reads the result, then read it with the word at the same offset. A clear
-must leave 0 or 1, 0 for early words and 1 from some offset on, and a read
-must count the early words and miss the late ones. A read is taken to return
-the count held in its execute cycle, so the first word that it misses is the
-one whose pulse meets the clear, and at every offset exactly one of the two
-accesses must hold the word. On the RTL the clear keeps the word from offset
-12 on and the read sees it up to offset 11. With the reads raised 7 ns after
-a ``clk_core`` edge instead, they cross one cycle later and the sweep fails.
+The core's execute cycle cannot be seen at the ports, so the sweep finds it
+from the reads. The bench measures both clock periods and raises every access
+of the sweep at a ``clk_reg`` edge whose phase after the last ``clk_core`` edge
+lies in one window. The window is the widest arc of the ``clk_core`` period,
+less a margin at each end, that the ``clk_reg`` edges of the next twelve
+cycles never cross, so every request of the sweep meets the same ``clk_core``
+edges on its way to the core at any pair of periods. One clipped word is sent
+0 to 39 cycles after each request. For each offset the sweep clears
+``CLIPPED`` from a count of 2 and reads the result, then reads it with the word
+at the same offset. A clear must leave 0 or 1, 0 for early words and 1 from
+some offset on, and a read must count the early words and miss the late ones.
+A read returns the count held in its execute cycle, so the first word that it
+misses is the one whose pulse meets that cycle, and at every offset exactly
+one of the two accesses must hold the word. The sweep stops two offsets past
+both boundaries and repeats the two offsets around them, which must give the
+same results. It passes at every ``clk_core`` period from 8.0 to 10.0 ns in
+steps of 0.01 ns and at 100 drawn periods. A copy of the patched bridge that
+loses a clip pulse in the clear cycle fails it at 8.0, 8.741, 9.615 and
+10.0 ns.
 
-An access raised in the first ``clk_reg`` cycle after a core reset may meet
-``core_down`` still asserted or not. The bench accepts both outcomes but holds
-each to its rules. An access answered within four cycles must read 0, set
-``ACCESS_ERR`` and leave the count alone, and one answered after the copy must
-not set ``ACCESS_ERR`` and, for a clear, must clear. On the RTL both are
-served after the copy. After a register-side reset the access must be served,
-so the read gives the exact count and the clear leaves 0.
+An access raised in the first ``clk_reg`` cycle after either reset ends must be
+served after the copy, with no ``ACCESS_ERR``, so the read gives the exact
+count and the clear leaves 0. An access whose request is sampled at edge 1
+after ``rst_core_n`` rises is refused at once (Buckram-OVA receiver: interface,
+Reset release).
 
-The ``clipped`` run takes about 1 s, and the twelve runs take about 10 s of
-simulation together. On the 1.0 RTL the run fails at its first clipped word.
+The clip parts take about 0.8 s, and the twelve runs about 10 s of simulation
+together. On the 1.0 RTL they fail at the first clipped word.
 Sign-off's own draw of mutants seldom lands in the clip logic, so trial
 draws took mutants in ``adc_input``, ``cfg_bridge`` and ``ova_rx`` alone, over
 seven seeds.
@@ -257,12 +336,7 @@ Two in the counter decode survived a first version of the run (one let
 ``clip_address`` was added for them. Every mutant in the clip pulse, the count,
 the clear and the read of ``0x015`` is now caught.
 The same trial draws left 64 distinct survivors in the release 1.0 logic of
-those three modules (25 in ``adc_input``, 29 in ``cfg_bridge``, 10 in
-``ova_rx``, among them the known ``held_state`` mutant), listed in
-``tests/mutant/eco1_trial_survivors.txt``. Sign-off's own draw, which these
-modules share with the rest of the design, catches 29 of 30. None of the 64
-has a better test yet, and none has been shown unobservable; they stand as
-misses of the bench.
+those three modules. They are covered under Trial mutant draws below.
 
 Figures
 -------
@@ -300,8 +374,9 @@ run                result  s     counters at the end
 ``tone256``        pass    1.2   SKIPPED 15, SPANS 1
 =================  ======  ====  ==============================================
 
-The eleven runs take 21.7 s together, and sign-off's bench check counts 21.8 s
-of simulation. The workload run gives ``span_cycles`` 148,975 and
+The eleven case runs took 21.7 s together when this table was made. In the
+sign-off run of ``runs/signoff_5.rst``, on a loaded machine, the twelve runs
+of the 1.0 bench took 30.3 s, the ``directed`` run 7.1 s of it. The workload run gives ``span_cycles`` 148,975 and
 ``point_cycles`` 24, so the span less the Jones pass is 99,823 cycles. One
 changed expectation word, a wrong overrun count in ``meta.hex``, a short
 expectation file, a wrong ready flag and a missing ``pairs.hex`` each fail
@@ -329,6 +404,56 @@ on a second mutant that loses the state as the marked word is dropped
 ``markers`` run. The equivalence checker gave no answer on the survivor, on
 the whole block or on the front end alone.
 
+Trial mutant draws
+------------------
+
+Sign-off's draw spreads 50 mutants over the whole block, so the bench is
+also judged by trial draws limited to one set of modules, seven seeds each
+(``make trial-mutants``, about an hour). Every draw keeps the top module's
+own logic, which cannot be excluded. ``scripts/trial_mutants.py`` writes one
+file per set in ``tests/mutant/`` from the draws, with each survivor's
+outcome: the run that catches it in the latest draws, or the proof, reason
+or argument that ``tests/mutant/outcomes.csv`` gives for it. An ``argued``
+outcome is reasoning from the RTL that no output changes and is not
+machine-checked, and an ``open`` one has neither a test nor an argument.
+
+================  ==================================================  ==========================
+set               modules                                             file
+================  ==================================================  ==========================
+ECO 1             ``adc_input``, ``cfg_bridge``, ``ova_rx``           ``eco1_trial_survivors``
+engine            ``fft_engine`` with its butterfly, twiddle and      ``fft_trial_survivors``
+                  address units
+span control      ``span_control``                                    ``span_trial_survivors``
+resampler         ``farrow_resampler`` with its step and detector     ``farrow_trial_survivors``
+record writer     ``record_writer``                                   ``writer_trial_survivors``
+================  ==================================================  ==========================
+
+The latest draws of the ECO 1 set ran on the bench of commit ``a736f27``
+(reset, input-stage and bridge parts), and those of the other four sets on
+the frozen bench of commit ``70e0263``:
+
+================  =========  ======  ======  =========  ====
+set               survivors  caught  argued  unreached  open
+================  =========  ======  ======  =========  ====
+ECO 1             64         28      33      1          2
+engine            50         7       38      0          5
+span control      54         24      29      0          1
+resampler         25         7       18      0          0
+record writer     33         9       24      0          0
+================  =========  ======  ======  =========  ====
+
+A survivor of the top module's own logic is listed in every set that drew
+it. The one unreached mutant needs 257 spans, about 39 million cycles. The
+open ones are two bridge mutants that only delay the first access after a
+reset by one ``clk_reg`` cycle, four engine mutants that need a pass with
+large imaginary parts only (a case that the model has not generated), an
+engine mutant that makes the last pass 8 cycles longer (32 a span) within the plan's
+timing, and a span control mutant that adds one to ``SKIPPED`` at a start
+that abandons a short second sweep, where the specification does not say
+whether such a start is skipped. ``make word-proof`` and ``make
+mutant-proof`` run the proofs that back some of the argued input-stage
+outcomes; the other arguments are not machine-checked.
+
 Options
 -------
 
@@ -349,11 +474,15 @@ Limits
 - Readiness at the state-1 sweep is seen to fail only for a stop 12 words
   ahead of it. A state-1 sweep that follows a restart by 15 or 16 words, the
   edge of the rule, is not driven.
-- Scan ports are held at 0, and ``test_mode`` is raised only around one core
-  reset, with ``scan_en`` low.
-- The clear sweep's window suits the stated clock periods. At another
-  ``+period_ns`` a request may reach the core on either of two cycles, and the
-  sweep can then fail with no fault in the design.
-- The first word after a core reset is sent six ``clk_core`` cycles after
-  ``rst_core_n`` rises, past the two-stage synchronizer. The specification
-  gives no earliest cycle.
+- Scan ports are held at 0, and ``test_mode`` is raised only around two core
+  resets, with ``scan_en`` low. Nothing is specified for ``scan_en`` high in
+  function mode, so mutants at the clock gates' test pins survive.
+- The bench never checks the latency of a register access, which the
+  interface leaves free, so two bridge mutants that delay the first access
+  after a reset by one ``clk_reg`` cycle survive.
+- The case vectors hold no pass whose only large parts are imaginary, or lie
+  in one bank of the engine, so four engine mutants in the block shift
+  survive. A case made by the model for them is not written yet.
+- Mutants argued to change no output (``argued`` in the survivor files) rest
+  on reasoning from the RTL, partly backed by proofs of single stages. Only
+  the listed proofs were run by a tool.

@@ -222,6 +222,16 @@ did not produce the figure.
      - 0
      - 0.887
      - ``eco1.rst``
+   * - bench for the speed grade, all four levels
+     - 48,325 and 48,411 cells
+     - sign-off
+     - as release 1.1
+     - 0
+     - as release 1.1
+     - -
+     - 0
+     - 0.884, 0.887
+     - ``signoff_5.rst``
 
 The CI placements differ from the first ones by ``repair_timing
 -skip_pin_swap``, without which the proof of the placed netlist against the
@@ -253,6 +263,10 @@ The rows of ``route_5.rst`` are full sign-off runs of the layouts routed with
 the flow of commit ``147f4ae``, which failed only the RTL check, on a loaded
 machine, and passed it alone. The release row is the clean-checkout ``make
 signoff`` of ``ed571eb``, which rebuilt the same two layouts byte for byte.
+
+The last row is the clean-checkout ``make signoff`` of ``70e0263``, which
+rebuilt the four layouts of release 1.1 byte for byte with the bench frozen
+for the speed grade.
 
 The ECO 1 row is the sign-off runs of both ECO levels that ``eco1.rst``
 records; the ECO routes only the nets whose pins changed, so it has no
