@@ -553,6 +553,43 @@ total, against the bound of 140,672                         128,448
 
 Spans never overlap, so every span meets the bound whatever its sweep lengths.
 
+Speed grade 114 (release 2.0)
+-----------------------------
+
+A variant of the component-test ASIC has a 57.2 MS/s ADC. For it, both outline
+revisions are built again with ``clk_core`` at 114.4 MHz (8.741 ns), still
+twice the ADC word rate and from the capture block's clock source. The levels
+are ``ova_rx_g114`` (base outline) and ``ova_rx_revb_g114`` (second
+revision), released as 2.0. Each keeps its revision's die, pins and pin order,
+so it replaces the 1.x block at the top with other timing models. The
+function is release 1.1's, ``CLIPPED`` included, and every port keeps its
+cycle behaviour. ``clk_reg`` stays at 25 MHz.
+
+The grade's RTL is release 1.1's with two changes, kept as patches on the
+release 1.1 sources (``g114/rtl.patch``), so that the 1.x sources, netlists
+and layouts stay as released:
+
+- The transform engine registers its operand words, the twiddle or gate
+  weight, and the valid and swap flags between the operand multiplexers and
+  the butterfly. A butterfly's writes then follow its issue by 9 cycles
+  instead of 8. This stays inside the 16-cycle drain of every pass, so the
+  pass lengths and the block shifts are unchanged, but each record's last
+  inverse pass, which ends with its last write, takes 1,033 cycles instead
+  of 1,032. ``job_done`` therefore comes one cycle later for each record, and
+  a span takes 4 cycles more.
+- ``span_control`` registers ``own_out_jones``, which selects the Jones
+  unit's requests at the response memories and the result buffers. It is
+  loaded with ``state == SPAN_TRANSFORM && job_done && job_record == 3`` or
+  ``state == SPAN_JONES && !jones_done``, which are exactly the cycles whose
+  next state is ``SPAN_JONES`` (the step to the Jones pass is made in the
+  register block, not by the next-state logic). The core reset clears it,
+  and an abandoned span never reaches the Jones pass. An assertion in the RTL
+  compares it with the state decode in every cycle.
+
+No other internal latency changes. The span bound and the Jones unit's
+cycles per point are counted in cycles and hold at the new clock, because the
+ADC is faster by the same ratio.
+
 Clock gating
 ------------
 
