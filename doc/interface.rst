@@ -177,6 +177,21 @@ address        bits                                                             
 ``0x200 + i``  15:0, 31:16 twiddle ``k = i + 1``: cos, sin (signed, 2**15 scale)
 =============  =================================================================  ==========================================
 
+The twiddle table may hold any 16-bit values. The engine uses each entry as
+written, in the expansion and the butterfly formulas of :doc:`plan`
+(section "Transform engine"), for every entry the host loads; only the
+entries for ``k = 0`` and ``k = 512`` are fixed. Each output part of a
+butterfly is rounded once and then saturated to 16 bits: a part above 32767
+gives 32767 and one below -32768 gives -32768. With the standard table
+(``C[k] = min(32767, round(32768 cos(2 pi k / 2048)))`` and ``S[k]`` alike),
+no part ever saturates, and the response is the gated transform scaled by
+2**-E. With entries of magnitude above 1.0 (``C**2 + S**2 > 2**30``), parts
+may saturate; the response is then still exactly what the formulas give,
+the block shifts still follow the largest written part, and ``E`` still
+counts them, but the response is no longer a scaled transform. The taper
+weights likewise may hold any 16-bit value, and a gate pass output is
+saturated in the same way.
+
 Accesses that can meet
 ----------------------
 
@@ -199,6 +214,7 @@ configuration write and a span start           the span uses the configuration f
 two words one cycle apart                      the second is dropped and counted, its markers act
 first word while a sweep is open               the open sweep ends, then the new one starts
 sweep shorter than 2,048 points                span abandoned and counted, nothing sent
+first word that ends a short capture sweep     span abandoned, counted in ``ABANDONED`` only; the new sweep is not captured and not counted in ``SKIPPED``
 sweep longer than 2,048 points                 points past 2,048 are not recorded
 third grid crossing in one word                point lost and counted; in a recorded sweep the span is abandoned
 =============================================  ==============================================================
