@@ -15,7 +15,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth equiv clean-synth ci ci-eco FORCE
+.PHONY: synth equiv clean-synth ci ci-eco ci-grade ci-benches FORCE
 
 # SYNTHESIS
 # The stamp is rewritten only when the content of an input changes, so the
@@ -64,26 +64,36 @@ word-proof:
 
 # CI
 # The sign-off command's own checks of the sources, the model's self-checks,
-# both benches at the speed grade's clock, the Python unit tests, then the
-# flow through placement with its checks
+# the ECO and grade levels' benches, the Python unit tests, then the flow
+# through placement with its checks
 SIGNOFF_CI_OUT := build/signoff_ci
 SIGNOFF_CI_JOBS ?= 8
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT) -j $(SIGNOFF_CI_JOBS)
 	python3 tests/model/run_all.py
-	$(MAKE) ci-eco
-	$(MAKE) bench-speed
+	$(MAKE) ci-eco ci-grade
+	$(MAKE) ci-benches
 	python3 -m unittest discover -s tests/unit
 	bash scripts/ci_flow.sh
 
-# ECO 1 in CI: the patches still apply to the 1.0 sources, the patched
-# model checks itself, and the ECO levels' lock, design and bench checks run
-# on the patched copy
+# ECO 1 in CI: the patches still apply to the 1.0 sources and the patched
+# model checks itself
 ci-eco: eco-patches-apply
 	cd $(ECO_SRC) && python3 tests/model/run_all.py
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_eco1 -j $(SIGNOFF_CI_JOBS)
-	signoff run signoff/$(TOP)_revb_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_revb_eco1 -j $(SIGNOFF_CI_JOBS)
+
+# The grade in CI: its patches apply to the release 1.1 sources, and its
+# bench entry is release 1.1's
+ci-grade: grade-patches-apply check-grade-bench
+
+# The lock, design and bench checks of the ECO and grade levels, four at a
+# time; the grade's run the added bench too, at the grade's clock
+CI_BENCH_LEVELS := $(TOP)_eco1 $(TOP)_revb_eco1 $(TOP)_g114 $(TOP)_revb_g114
+CI_BENCH_JOBS   ?= 4
+
+ci-benches: eco-source grade-source
+	$(SIDE_BY_SIDE) $(foreach level,$(CI_BENCH_LEVELS),"$(level)=signoff run signoff/$(level).toml \
+	    --only lock,design,bench --out $(SIGNOFF_CI_OUT)_$(level) -j $(CI_BENCH_JOBS)")
 
 # BENCH AT THE SPEED GRADE'S CLOCK
 # Both benches run every run on their RTL with clk_core at SPEED_PERIOD, so a
@@ -127,3 +137,4 @@ include flow/backend.mk
 include flow/views.mk
 include flow/models.mk
 include flow/eco.mk
+include flow/grade.mk

@@ -1,5 +1,6 @@
 # CLOCKS
-set core_period 9.615
+# A speed grade's constraints set grade_core_period before reading these
+set core_period [expr {[info exists grade_core_period] ? $grade_core_period : 9.615}]
 set reg_period 40.0
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]

@@ -94,8 +94,8 @@ def size(args):
 
 def regions(args):
     lef = data.read_lef(data.kit_lefs())
-    plans = {rev: data.Plan(rev) for rev in ("base", "revb")}
-    base = plans["base"]
+    plans = {rev: data.Plan(rev) for rev in args.revisions}
+    base = plans[args.revisions[0]]
     cells = data.read_netlist_pins(args.netlist)
     areas = cell_areas(cells, base, lef)
     region_rows = base.regions()
@@ -139,7 +139,7 @@ def regions(args):
 
 
 def assign(args):
-    plan = data.Plan("base")
+    plan = data.Plan(args.revision)
     lef = data.read_lef(data.kit_lefs())
     cells = data.read_netlist_pins(args.netlist)
     owner = data.assign_regions(cells, plan.regions(), lef, sequential(plan))
@@ -158,6 +158,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output", nargs="?", help="region of each cell, for assign")
     parser.add_argument("--placed", help="placed DEF whose cell area sizes the outline, for size")
+    parser.add_argument("--revision", default="base", help="revision whose regions assign reads")
+    parser.add_argument("--revisions", nargs=2, default=("base", "revb"), metavar=("BASE", "REVB"),
+                        help="the two revisions that regions compares")
     args = parser.parse_args()
     if args.command == "assign" and not args.output:
         parser.error("assign needs an output file")

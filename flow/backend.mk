@@ -14,7 +14,8 @@ ROUTE_BUILD       := $(PNR_PREFIX)$(LEVEL)
 LEVEL_NETLIST      = $(if $(ECO),$(ECO_SYNTH),$(PNR_NETLIST))
 PLACED_DEF        := $(ROUTE_BUILD)/$(if $(ECO),12_$(ECO)_place,6_detail_place).def
 PNR_TOOL_HOOKS    ?= tools/pnr_backend.tcl
-ROUTE_SETTINGS    := flow/backend.tcl flow/common.tcl flow/settings.tcl flow/geometry.tcl flow/base.tcl flow/$(ROUTE_REV).tcl \
+ROUTE_SETTINGS    := flow/backend.tcl flow/common.tcl flow/settings.tcl flow/geometry.tcl flow/base.tcl \
+                     $(call revision_files,$(ROUTE_REV)) \
                      constraints/$(TOP)_shift.sdc \
                      $(PNR_TOOL_HOOKS)
 PYTHON_EXE        ?= python3
@@ -165,17 +166,21 @@ compare-timing: flow-timing scripts/compare_timing.py
 # flow's timing against sign-off's. Only SIGNOFF PASS passes. RECORD=1 renews
 # runs/signoff.csv. make signoff-LEVEL does one level (base, revb, base-eco1,
 # revb-eco1).
-SIGNOFF_CONFIG = signoff/$(TOP)$(if $(filter-out base,$(ROUTE_REV)),_$(ROUTE_REV))$(if $(ECO),_$(ECO)).toml
+# The base's levels carry no revision in their names (ova_rx, ova_rx_eco1, ova_rx_g114)
+SIGNOFF_CONFIG = signoff/$(TOP)$(patsubst _base%,%,_$(ROUTE_REV))$(if $(ECO),_$(ECO)).toml
 SIGNOFF_OUT   ?= build/signoff_$(LEVEL)
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-layouts signoff-revision layout-checks flow-timing compare-timing \
         $(PNR_REVISIONS:%=signoff-%) $(PNR_REVISIONS:%=signoff-%-eco1)
 
+# A grade's layout keeps its 1.0 layout's pins and is no release 1.0 layout
+GRADE_LEVEL = $(filter %_g114,$(ROUTE_REV))
+
 layout-checks: $(ROUTE_BUILD)/final.gds
 	python3 scripts/check_floorplan.py --revision $(ROUTE_REV) --netlist $(LEVEL_NETLIST) $(PLACED_DEF)
-	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-$(ECO),$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins))
-	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) check-frozen-except-$(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) check-release-def)
+	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-$(ECO),$(if $(GRADE_LEVEL),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-g114,$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins)))
+	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) check-frozen-except-$(ECO),$(if $(GRADE_LEVEL),,$(MAKE) ROUTE_REV=$(ROUTE_REV) check-release-def))
 	$(MAKE) backend-checks
 	$(MAKE) check-views
 	$(MAKE) check-models-$(LEVEL)

@@ -3,9 +3,15 @@ set revision  $::env(PNR_REV)
 set build_dir $::env(PNR_BUILD)
 set sdc_file  $::env(PNR_SDC)
 
-foreach name [list $revision.tcl settings.tcl geometry.tcl] {
-  source [file join $flow_dir $name]
+# A revision file can name settings of its own, read after the common ones
+source [file join $flow_dir $revision.tcl]
+source [file join $flow_dir settings.tcl]
+if {[info exists after_settings]} {
+  foreach name $after_settings {
+    source [file join $flow_dir $name]
+  }
 }
+source [file join $flow_dir geometry.tcl]
 
 set_thread_count $::env(PNR_THREADS)
 

@@ -8,6 +8,9 @@ PNR_PREFIX    ?= build/pnr_
 PNR_STAGES    := 1_floorplan 2_pdn 3_scan_replace 4_global_place 5_scan_stitch 6_detail_place
 PNR_SETTINGS  := flow/common.tcl flow/settings.tcl flow/geometry.tcl flow/base.tcl
 PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null)
+# A revision's own file, and the settings that it names to be read after the
+# common ones
+revision_files = flow/$(1).tcl $(if $(filter %_g114,$(1)),flow/g114.tcl)
 
 .PHONY: $(foreach r,$(PNR_REVISIONS),place-$(r) global-place-$(r) floorplan-$(r) check-floorplan-$(r) picture-$(r) route-picture-$(r)) \
         compare-pins check-floorplan pnr-script test-flow-checks ci-flow
@@ -22,10 +25,11 @@ PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null)
 pnr_stamp = python3 scripts/stamp.py $(1) $(2) -- "$(PNR_VERSION)"
 
 $(PNR_PREFIX)%/regions.sha: $(PNR_NETLIST) FORCE
-	@$(call pnr_stamp,$@,$(PNR_NETLIST) flow/areas.py flow/layout_data.py flow/base.tcl flow/settings.tcl flow/geometry.tcl)
+	@$(call pnr_stamp,$@,$(PNR_NETLIST) flow/areas.py flow/layout_data.py flow/base.tcl flow/settings.tcl flow/geometry.tcl \
+	    $(filter-out flow/base.tcl flow/revb.tcl,$(call revision_files,$*)))
 
 $(PNR_PREFIX)%/regions.txt: $(PNR_PREFIX)%/regions.sha
-	python3 flow/areas.py assign $(PNR_NETLIST) $@
+	python3 flow/areas.py assign $(PNR_NETLIST) $@ $(if $(filter %_g114,$*),--revision $*)
 
 # $(1) revision, $(2) script, $(3) stage
 define pnr_run
@@ -41,7 +45,7 @@ endef
 # $(1) stage, $(2) script, $(3) the checkpoint before it
 define pnr_stage_rules
 $(PNR_PREFIX)%/$(1).sha: $(3) $(PNR_PREFIX)%/regions.txt $(PNR_NETLIST) $(PNR_SDC) FORCE
-	@$$(call pnr_stamp,$$@,$$(sort flow/$(2).tcl flow/$$*.tcl $(PNR_SETTINGS) $(PNR_NETLIST) $(PNR_SDC) \
+	@$$(call pnr_stamp,$$@,$$(sort flow/$(2).tcl $$(call revision_files,$$*) $(PNR_SETTINGS) $(PNR_NETLIST) $(PNR_SDC) \
 	    $(PNR_PREFIX)$$*/regions.txt $$(filter %.odb,$$^)))
 
 $(PNR_PREFIX)%/$(1).odb: $(PNR_PREFIX)%/$(1).sha

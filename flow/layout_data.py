@@ -29,12 +29,19 @@ class Plan:
         tcl = tkinter.Tcl()
         self.tcl = tcl
         first = Path(revision) if revision.endswith(".tcl") else Path(flow_dir) / f"{revision}.tcl"
-        files = [first, Path(flow_dir) / "settings.tcl", *map(Path, extra), Path(flow_dir) / "geometry.tcl"]
-        for path in files:
-            if not path.exists():
-                raise FileNotFoundError(f"settings file {path} is missing")
-            tcl.eval(f"source {{{path}}}")
+        for path in (first, Path(flow_dir) / "settings.tcl"):
+            self.source(path)
+        # a revision file can name settings of its own, read after the common ones
+        after = tcl.splitlist(tcl.eval("expr {[info exists after_settings] ? $after_settings : {}}"))
+        for path in [Path(flow_dir) / name for name in after] + list(map(Path, extra)):
+            self.source(path)
+        self.source(Path(flow_dir) / "geometry.tcl")
         self.revision = tcl.getvar("revision")
+
+    def source(self, path):
+        if not path.exists():
+            raise FileNotFoundError(f"settings file {path} is missing")
+        self.tcl.eval(f"source {{{path}}}")
 
     def text(self, name):
         return self.tcl.eval(f"set {{{name}}}")

@@ -21,7 +21,8 @@ MODELS_LIB_shift ?= $(TOP)_shift_%.lib
 MODELS_SDC_func  ?= $(TOP)_model.sdc $(TOP)_func.sdc
 MODELS_SDC_shift ?= $(TOP)_shift_model.sdc $(TOP)_shift.sdc
 
-MODELS_REVISIONS := $(or $(PNR_REVISIONS),base revb) $(addsuffix _eco1,$(or $(PNR_REVISIONS),base revb))
+MODELS_REVISIONS := $(foreach level,_eco1 _g114,$(addsuffix $(level),$(or $(PNR_REVISIONS),base revb)))
+MODELS_REVISIONS += $(or $(PNR_REVISIONS),base revb)
 
 .PHONY: $(MODELS_REVISIONS:%=check-models-%)
 

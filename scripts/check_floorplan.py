@@ -101,6 +101,37 @@ def check_utilization(report, plan, layout, lef, netlist):
     report.result(name, problems, figure)
 
 
+# REGION DENSITY
+# Placed standard-cell area over each unit region's free rows, by the cells'
+# origins. A revision can bound a region's density (region_density_max,
+# region and fraction pairs).
+
+def check_region_density(report, plan, layout, lef):
+    name = "placed density of the unit regions"
+    problems = []
+    keepouts = [tuple(float(v) for v in plan.tcl.splitlist(b)) for b in plan.items("keepout_boxes")]
+    bounds = plan.pairs("region_density_max") if plan.tcl.eval("info exists region_density_max") == "1" else {}
+    units = plan.items("regions")[0::2]
+    regions = {r["name"]: r["boxes"] for r in plan.regions() if r["name"] in units}
+    unknown = sorted(set(bounds) - set(regions))
+    if unknown:
+        problems.append("region_density_max names no region: " + ", ".join(unknown))
+    figures = []
+    for region, boxes in regions.items():
+        room = sum(areas.free_area(b, keepouts) for b in boxes)
+        taken = sum(lef[c["master"]].area for c in layout.components.values()
+                    if c["x"] is not None and c["master"] in lef and lef[c["master"]].is_core
+                    and any(b[0] <= c["x"] < b[2] and b[1] <= c["y"] < b[3] for b in boxes))
+        if room <= 0:
+            problems.append(f"region {region} has no free room")
+            continue
+        density = taken / room
+        figures.append(f"{region} {100 * density:.1f} %")
+        if region in bounds and density > float(bounds[region]):
+            problems.append(f"region {region}: {100 * density:.1f} % placed, above {100 * float(bounds[region]):.0f} %")
+    report.result(name, problems, ", ".join(figures))
+
+
 # KEEP-OUTS
 
 def check_keepouts(report, plan, layout, lef):
@@ -400,6 +431,7 @@ def main():
     print(f"floorplan check of {args.def_file}, revision {plan.revision}")
     report = Report()
     checks = [lambda: check_utilization(report, plan, layout, lef, args.netlist),
+              lambda: check_region_density(report, plan, layout, lef),
               lambda: check_keepouts(report, plan, layout, lef),
               lambda: check_pins(report, plan, layout),
               lambda: check_macros(report, plan, layout, lef),

@@ -39,14 +39,22 @@ signoff_early() {
     fi
 }
 
-part synth "$make" "${make_words[@]}" synth
-part place_base "$make" "${make_words[@]}" place-base
-part place_revb "$make" "${make_words[@]}" place-revb
+# The release's and the speed grade's layouts are placed side by side
+side_by_side() {
+    LOG_DIR=$logs/side_by_side bash scripts/side_by_side.sh "$@"
+}
+
+part synth side_by_side "release=$make ${make_words[*]} synth" "grade=$make ${make_words[*]} grade-synth"
+part place side_by_side "base=$make ${make_words[*]} place-base" "revb=$make ${make_words[*]} place-revb" \
+    "base_g114=$make ${make_words[*]} place-base-g114" "revb_g114=$make ${make_words[*]} place-revb-g114"
 part equiv_base "$make" "${make_words[@]}" equiv NETLIST="${prefix}base/6_detail_place.v" EQ_DIR=build/eq_place_base
 part signoff_early_base signoff_early signoff/ova_rx.toml "${prefix}base/6_detail_place.def" build/signoff_early_base
 part signoff_early_revb signoff_early signoff/ova_rx_revb.toml "${prefix}revb/6_detail_place.def" build/signoff_early_revb
-part check_floorplan "$make" "${make_words[@]}" check-floorplan
+part signoff_early_base_g114 signoff_early signoff/ova_rx_g114.toml "${prefix}base_g114/6_detail_place.def" build/signoff_early_base_g114
+part signoff_early_revb_g114 signoff_early signoff/ova_rx_revb_g114.toml "${prefix}revb_g114/6_detail_place.def" build/signoff_early_revb_g114
+part check_floorplan "$make" "${make_words[@]}" check-floorplan check-floorplan-base-g114 check-floorplan-revb-g114
 part compare_pins "$make" "${make_words[@]}" compare-pins
+part compare_pins_g114 "$make" "${make_words[@]}" compare-pins-g114-placed
 part flow_checks "$make" "${make_words[@]}" test-flow-checks
 
 # SUMMARY
@@ -57,7 +65,7 @@ for timing in "${timings[@]}"; do
 done
 printf "%-22s %8s\n" total $((SECONDS - started))
 echo
-for revision in base revb; do
+for revision in base revb base_g114 revb_g114; do
     for stage in 4_global_place 6_detail_place; do
         printf "%-5s %-15s %s\n" "$revision" "$stage" "$(head -n 1 "${prefix}$revision/reports/${stage}_timing.rpt")"
     done

@@ -1,0 +1,16 @@
+# SPEED GRADE 114
+# Read after the common settings, so these replace them for the grade
+
+# REGIONS
+# The second revision's front end was 85% full before placement at 9.615 ns,
+# and the grade's netlist brings it to 88%. Its column reaches 70 um further
+# down, and the engine and the Jones unit give way below it.
+if {$strip_height > 0.0} {
+  set front_end_depth 310.0
+  set engine_depth    350.0
+  set jones_depth     200.0
+}
+
+# Each revision's front end is held to this placed density, for the repairs
+# that the Farrow steps need at the grade's period
+set region_density_max {front_end 0.85}

@@ -1,0 +1,83 @@
+# SPEED GRADE 114
+# Both revisions built again with clk_core at 8.741 ns. The grade's RTL is
+# release 1.1's with the patches in g114/, applied to a copy under build/,
+# and its bench is release 1.1's, entry for entry. Each revision of the
+# grade places and routes from its own netlist, with the revision file
+# flow/<revision>_g114.tcl.
+GRADE_NAME      := g114
+GRADE_DIR       := build/$(GRADE_NAME)
+GRADE_SRC       := $(GRADE_DIR)/src
+GRADE_PATCHES   := $(GRADE_NAME)/rtl.patch
+GRADE_DESIGN    := $(GRADE_DIR)/design.json
+GRADE_PERIOD    := 8.741
+GRADE_SDC       := constraints/$(TOP)_$(GRADE_NAME)_func.sdc
+GRADE_SYNTH     := $(GRADE_DIR)/synth/$(TOP).v
+GRADE_MAKE       = $(MAKE) PNR_NETLIST=$(GRADE_SYNTH) PNR_SDC=$(GRADE_SDC) FUNC_SDC=$(GRADE_SDC)
+
+.PHONY: grade-source grade-synth grade-patches-apply check-grade-bench \
+        $(PNR_REVISIONS:%=place-%-$(GRADE_NAME)) $(PNR_REVISIONS:%=route-%-$(GRADE_NAME)) \
+        $(PNR_REVISIONS:%=check-floorplan-%-$(GRADE_NAME)) $(PNR_REVISIONS:%=signoff-%-$(GRADE_NAME)) \
+        $(PNR_REVISIONS:%=screen-%-$(GRADE_NAME)) compare-pins-$(GRADE_NAME) compare-pins-$(GRADE_NAME)-placed
+
+$(GRADE_DIR)/src.sha: $(ECO_DESIGN) FORCE
+	@python3 scripts/stamp.py $@ $(ECO_DESIGN) $(ECO_SOURCES) $(ECO_PATCHES) $(GRADE_PATCHES) scripts/grade_design.py
+
+$(GRADE_DESIGN): $(GRADE_DIR)/src.sha
+	rm -rf $(GRADE_SRC)
+	cp -r $(ECO_SRC) $(GRADE_SRC)
+	for patch in $(GRADE_PATCHES); do \
+	    patch -p1 -N -s -d $(GRADE_SRC) < $$patch || { echo "grade: $$patch does not apply to the release 1.1 sources"; exit 1; }; \
+	done
+	python3 scripts/grade_design.py --release $(ECO_DESIGN) --release-root $(ECO_SRC) --root $(GRADE_SRC) \
+	    --period $(GRADE_PERIOD) --sdc $(GRADE_SDC) --out $@
+
+grade-source: $(GRADE_DESIGN)
+grade-patches-apply: $(GRADE_DESIGN)
+	@echo "grade: $(GRADE_PATCHES) apply to the release 1.1 sources"
+
+# The grade's bench entry must be release 1.1's
+check-grade-bench: $(GRADE_DESIGN)
+	python3 scripts/compare_bench.py $(ECO_DESIGN) $(GRADE_DESIGN)
+
+# The synthesis make call has this netlist as its own target, and its
+# content stamp decides whether it runs
+ifneq ($(SYNTH_DIR),$(GRADE_DIR)/synth)
+$(GRADE_SYNTH): $(GRADE_DESIGN) FORCE
+	$(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth FUNC_SDC=$(GRADE_SDC) synth
+endif
+
+grade-synth: $(GRADE_SYNTH)
+
+# LAYOUT
+$(PNR_REVISIONS:%=place-%-$(GRADE_NAME)): place-%-$(GRADE_NAME): $(GRADE_SYNTH)
+	$(GRADE_MAKE) $(PNR_PREFIX)$*_$(GRADE_NAME)/6_detail_place.odb
+
+$(PNR_REVISIONS:%=route-%-$(GRADE_NAME)): route-%-$(GRADE_NAME): $(GRADE_SYNTH)
+	$(GRADE_MAKE) ROUTE_REV=$*_$(GRADE_NAME) route
+
+# The first timing with the clock tree built and propagated, before routing
+$(PNR_REVISIONS:%=screen-%-$(GRADE_NAME)): screen-%-$(GRADE_NAME): $(GRADE_SYNTH)
+	$(GRADE_MAKE) ROUTE_REV=$*_$(GRADE_NAME) $(PNR_PREFIX)$*_$(GRADE_NAME)/7_cts.odb
+
+$(PNR_REVISIONS:%=check-floorplan-%-$(GRADE_NAME)): check-floorplan-%-$(GRADE_NAME): $(GRADE_SYNTH)
+	python3 scripts/check_floorplan.py --revision $*_$(GRADE_NAME) --netlist $(GRADE_SYNTH) \
+	    $(PNR_PREFIX)$*_$(GRADE_NAME)/6_detail_place.def
+
+$(PNR_REVISIONS:%=signoff-%-$(GRADE_NAME)): signoff-%-$(GRADE_NAME): $(GRADE_SYNTH)
+	$(GRADE_MAKE) ROUTE_REV=$*_$(GRADE_NAME) signoff-revision
+
+# KEPT PINS
+# Each grade layout has its revision's 1.0 die and pins exactly, and the
+# second revision's keeps the base's as 1.0 does. GRADE_PINS_STAGE picks the
+# checkpoints compared, so that placed layouts can be compared in CI.
+GRADE_PINS_STAGE ?= final
+compare-pins-$(GRADE_NAME):
+	$(if $(filter %_$(GRADE_NAME),$(ROUTE_REV)),,$(error ROUTE_REV names no revision of the grade))
+	python3 scripts/compare_pins.py --same $(PNR_PREFIX)$(patsubst %_$(GRADE_NAME),%,$(ROUTE_REV))/$(GRADE_PINS_STAGE).def \
+	    $(PNR_PREFIX)$(ROUTE_REV)/$(GRADE_PINS_STAGE).def
+	$(if $(filter revb_%,$(ROUTE_REV)),python3 scripts/compare_pins.py --offset $(PIN_OFFSET) \
+	    $(PNR_PREFIX)base_$(GRADE_NAME)/$(GRADE_PINS_STAGE).def $(PNR_PREFIX)$(ROUTE_REV)/$(GRADE_PINS_STAGE).def)
+
+compare-pins-$(GRADE_NAME)-placed:
+	$(MAKE) ROUTE_REV=base_$(GRADE_NAME) GRADE_PINS_STAGE=6_detail_place compare-pins-$(GRADE_NAME)
+	$(MAKE) ROUTE_REV=revb_$(GRADE_NAME) GRADE_PINS_STAGE=6_detail_place compare-pins-$(GRADE_NAME)

@@ -1,0 +1,92 @@
+include = "signoff/ova_rx_g114.limits.toml"
+design = "$grade/design.json"
+patience = 6
+
+# The layout and the grade's sources judged; -D names a trial's copies
+[vars]
+layout = "build/pnr_base_g114/final"
+grade = "build/g114"
+start = "build/pnr_base/final"
+
+[files]
+synth = "$grade/synth/ova_rx.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# KEPT OUTLINE AND PINS
+# The grade is a drop-in at the top: its revision's 1.0 die, core, pins and
+# pin order, against the routed 1.0 layout.
+[frozen]
+start = "$start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade replaces its revision's 1.0 block at the top with the same abstract outline and pins"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ova_rx_g114_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ova_rx_g114_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.bridge_req", "u_cfg_bridge.bridge_ack"]
+reason = "the bridge's four-phase request and acknowledge, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_down_sync.stage1", "u_reg_down_sync.stage2"]
+reason = "the register-side reset, asserted at once and released through two clk_core stages as reg_down"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_down_sync.stage1", "u_core_down_sync.stage2"]
+reason = "the core reset, asserted at once and released through two clk_reg stages as core_down"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.req_wdata"]
+to = ["u_taper.din_q", "u_twiddle.din_q"]
+reason = "the table wrappers' data registers sample the held request word every cycle, but the macro writes it only with the wrapper's enable registers, which follow from the req synchronizer; the bridge commits a table write only when its synchronized request falls, and the register side cannot load a new word until it has seen ack fall after that"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.req_addr", "u_reg_port.req_forced", "u_reg_port.req_wdata", "u_reg_port.req_we"]
+reason = "request word, held from before req rises until ack is seen; the core reads it only after its req synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.ans_rdata", "u_cfg_bridge.ans_err"]
+reason = "answer word, held while ack is high; the register side reads it only after its ack synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_adc_tdata[14]", "s_adc_tdata[15]", "s_adc_tdata[30]", "s_adc_tdata[31]", "s_adc_tdata[46]", "s_adc_tdata[47]"]
+reason = "padding bits of the ADC word, zero by the interface and read by nothing"
+
+# POWER
+[power]
+workload = "test=workload"
