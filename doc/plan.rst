@@ -565,7 +565,7 @@ so it replaces the 1.x block at the top with other timing models. The
 function is release 1.1's, ``CLIPPED`` included, and every port keeps its
 cycle behaviour. ``clk_reg`` stays at 25 MHz.
 
-The grade's RTL is release 1.1's with two changes, kept as patches on the
+The grade's RTL is release 1.1's with three changes, kept as patches on the
 release 1.1 sources (``g114/rtl.patch``), so that the 1.x sources, netlists
 and layouts stay as released:
 
@@ -577,6 +577,13 @@ and layouts stay as released:
   inverse pass, which ends with its last write, takes 1,033 cycles instead
   of 1,032. ``job_done`` therefore comes one cycle later for each record, and
   a span takes 4 cycles more.
+- The engine's write words (``write_word``) come from registers, loaded from
+  the count that the next cycle holds, so that every write still uses the
+  word of its own count. The pair bit and the gate-pass flag change only at
+  the end of a pass, and a pass writes first 9 cycles after it starts, so
+  the registered word is right for every write. The wires from the engine
+  to the buffer and response wrappers then start at a register, which the
+  first timing at 8.741 ns called for (``runs/screen_g114.rst``).
 - ``span_control`` registers ``own_out_jones``, which selects the Jones
   unit's requests at the response memories and the result buffers. It is
   loaded with ``state == SPAN_TRANSFORM && job_done && job_record == 3`` or
