@@ -65,6 +65,62 @@ dict for {clock ports} $port_groups {
   lassign [summary $values] low port_mean high
   puts $out [format "%-9s %-8s %6d %9.3f %9.3f %9.3f %9.3f %11.3f" $clock ports [llength $values] $low $port_mean $high [expr {$high - $low}] $farthest]
 }
+
+# ENGINE AND MEMORIES
+# Arrivals of the SRAMs, their wrappers' read registers and the transform
+# engine, whose crossings are timed with the skew between them. A group that
+# the netlist lacks (the operand registers before the speed grade) is shown
+# as such.
+set clock_groups {
+  macros              {*.u_macro}                                       A_CLK
+  "read registers"    {u_rec*.dout* u_buf*.dout* u_resp*.dout*}         CLK
+  "operand registers" {u_fft_engine.operand_*_q* u_fft_engine.cos_q* u_fft_engine.sin_q*} CLK
+  "engine, gated"     {u_fft_engine.*}                                  CLK
+  butterfly           {u_fft_engine.u_butterfly.*}                      CLK
+}
+set register_cells {}
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+set group_arrivals {}
+puts $out ""
+puts $out [format "%-19s %6s %9s %9s %9s" group count "min(ns)" "mean(ns)" "max(ns)"]
+foreach {group patterns pin_name} $clock_groups {
+  set values {}
+  foreach cell [get_cells -quiet $patterns] {
+    # flip-flops and memories only, so the clock gate's own pin stays out
+    if {![dict exists $register_cells [get_full_name $cell]]} { continue }
+    set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
+    if {[llength $pin]} { lappend values [latency $pin] }
+  }
+  if {[llength $values] == 0} {
+    puts $out [format "%-19s %6d %9s %9s %9s" $group 0 - - -]
+    continue
+  }
+  lassign [summary $values] low mean high
+  dict set group_arrivals $group [list $low $mean $high]
+  puts $out [format "%-19s %6d %9.3f %9.3f %9.3f" $group [llength $values] $low $mean $high]
+}
+
+# Each pair both ways: the later group's latest and earliest arrival less the
+# other's earliest and latest
+set pairs {
+  "read registers" macros
+  "read registers" "engine, gated"
+  "read registers" "operand registers"
+  "operand registers" butterfly
+  "engine, gated" macros
+}
+puts $out ""
+puts $out [format "%-40s %10s %10s %10s" "pair" "mean(ns)" "most(ns)" "least(ns)"]
+foreach {first second} $pairs {
+  if {![dict exists $group_arrivals $first] || ![dict exists $group_arrivals $second]} { continue }
+  lassign [dict get $group_arrivals $first] low1 mean1 high1
+  lassign [dict get $group_arrivals $second] low2 mean2 high2
+  puts $out [format "%-40s %+10.3f %+10.3f %+10.3f" "$first after $second" \
+    [expr {$mean1 - $mean2}] [expr {$high1 - $low2}] [expr {$low1 - $high2}]]
+}
+
 puts $out ""
 puts $out "Arrivals are the latest rising clock edges over both corners, extracted wires, propagated clocks."
 puts $out "'from mean' is the largest distance of a port register's arrival from the mean of all registers of its clock."
