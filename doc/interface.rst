@@ -177,20 +177,21 @@ address        bits                                                             
 ``0x200 + i``  15:0, 31:16 twiddle ``k = i + 1``: cos, sin (signed, 2**15 scale)
 =============  =================================================================  ==========================================
 
-The twiddle table may hold any 16-bit values. The engine uses each entry as
-written, in the expansion and the butterfly formulas of :doc:`plan`
-(section "Transform engine"), for every entry the host loads; only the
-entries for ``k = 0`` and ``k = 512`` are fixed. Each output part of a
-butterfly is rounded once and then saturated to 16 bits: a part above 32767
-gives 32767 and one below -32768 gives -32768. With the standard table
-(``C[k] = min(32767, round(32768 cos(2 pi k / 2048)))`` and ``S[k]`` alike),
-no part ever saturates, and the response is the gated transform scaled by
-2**-E. With entries of magnitude above 1.0 (``C**2 + S**2 > 2**30``), parts
-may saturate; the response is then still exactly what the formulas give,
-the block shifts still follow the largest written part, and ``E`` still
-counts them, but the response is no longer a scaled transform. The taper
-weights likewise may hold any 16-bit value, and a gate pass output is
-saturated in the same way.
+The twiddle and taper tables may hold any 16-bit values. The engine uses
+each entry as written, in the expansion and the butterfly formulas of
+:doc:`plan` (section "Transform engine"); only the twiddles for ``k = 0``
+and ``k = 512`` are fixed. With the standard twiddle table
+(``C[k] = min(32767, round(32768 cos(2 pi k / 2048)))`` and ``S[k]``
+alike) the response is the gated transform scaled by ``2**-E``. With other
+entries, those of a magnitude above 1.0 (``C**2 + S**2 > 2**30``) included,
+the response is still exactly what the formulas give, and the block shifts
+still follow the largest written part, but it is no longer a scaled
+transform. Each output part is saturated to 16 bits after its rounding, but
+the block shifts keep every part within range for any entries: a forward
+stage's parts stay within 32,767 (the last two stages, whose twiddles are
+fixed, within 16,383), a gate pass's within 32,766 for any weight, and an
+inverse stage's within 24,576. No table therefore drives a part into
+saturation.
 
 Accesses that can meet
 ----------------------
