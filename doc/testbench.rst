@@ -454,6 +454,151 @@ whether such a start is skipped. ``make word-proof`` and ``make
 mutant-proof`` run the proofs that back some of the argued input-stage
 outcomes; the other arguments are not machine-checked.
 
+Added bench (speed grade 114)
+-----------------------------
+
+The grade's levels run a second bench of the same top, ``ova_rx_xbench``
+(``tests/extra/``), as sign-off's ``[[extra_bench]]``. It drives ``ova_rx``
+at its ports only, as the main bench does, and checks what the case vectors
+do not reach: block shifts decided by imaginary parts alone or by one bank
+of the engine's buffer alone, a state-1 capture cut short by a first word
+(:doc:`interface`, "Accesses that can meet"), and a twiddle table above 1.0
+(:doc:`interface`, "Tables"). It was written from the specification, the
+interface and the model, and takes nothing from the RTL. Every result word
+of every span is compared, all 67 bits, with the model.
+
+Stimulus
+~~~~~~~~
+
+We drive one ADC word every second ``clk_core`` cycle, with random values on
+the inputs while ``s_adc_tvalid`` is low. The auxiliary channel is a fringe of
+0.1 turn a word (amplitude 6000), and each detector is a cosine of one cycle
+a turn with its own amplitude and phase, so every channel repeats every ten
+words. ``GRID_STEP`` is ``32 k0`` (``k0 / 2048`` turn), which puts the tone in
+record bin ``k0``. The bench therefore holds only ten-word patterns and a
+table of pieces (word count, detector set, ``tuser`` of the first word,
+``tlast`` of the last), and numbers its words from the first word of the run.
+Detector sets change a third of the way between two sweeps, far from the
+samples of either sweep's points.
+
+A run is one or more segments. For each segment the bench sets ``RUN``,
+sends its pieces and stops the stream. When the segment must give a span,
+it waits for the 8,192 words (400,000 cycles at most). It then clears
+``RUN`` and reads ``STATUS`` (``IDLE`` 1, no ``ACCESS_ERR``), ``SKIPPED``,
+``ABANDONED``, ``SPANS``, ``OVERRUNS`` and ``DROPPED``, which must equal the
+model's counts exactly. A result word outside a span that the model expects
+fails the run, and so does ``m_res_tvalid`` falling before its word is
+accepted. ``m_res_tready`` is held high.
+
+Runs
+~~~~
+
+==================  ========================================================================
+run                 checks
+==================  ========================================================================
+``imag_even``       tone bin ``k0`` = 300 (bank 0) gated alone (``GATE_WIDTH`` 1,
+                    ``TAPER_LEN`` 1); the gate pass of record 0 holds one part at 2**14,
+                    a positive imaginary part, and that of record 1 an imaginary part of
+                    -16382 with nothing at 2**14; records 2 and 3 a real and a negative
+                    imaginary part above 2**14
+``imag_odd``        the same at ``k0`` = 333 (bank 1), so every part at 2**14 lies in bank 1
+``short_capture``   a state-1 sweep of 1,017 points closed by a state-0 first word, then a
+                    state-1 sweep: ``SKIPPED`` 1, ``ABANDONED`` 1, no span and ``IDLE``;
+                    after a stop, a short state-1 sweep closed by a state-1 first word,
+                    then a whole pair: ``SKIPPED`` still 1, ``ABANDONED`` 2, the span's words
+``twiddle``         a twiddle table of 256 entries above 1.0 in magnitude (random angles,
+                    some parts at -32768) and taper weights from 65535 down to 40800, every
+                    entry read back as written, then one span
+==================  ========================================================================
+
+The taper weight of the ``imag`` runs (44860) is chosen by the generator so
+that record 1's gated bin falls in -16383 to -16380. Taper entries past
+``TAPER_LEN`` hold a pattern far from the weight, so a read of one shows.
+
+Vectors
+~~~~~~~
+
+``ova_rx_xbench_vectors.svh`` is generated and included by the bench::
+
+    python3 tests/extra/gen_xbench.py            # -v prints what each span reaches
+
+The generator builds each run's words, runs them through ``ova.frontend``
+(with the crossing checks taken from both ends of the allowed lag, which must
+give the same sweeps), follows span sequencing with ``ova.receiver`` and
+takes each span's words from ``ova.receiver.pair_result``. It also replays
+every record with a copy of the engine arithmetic that keeps the extremes of
+the parts written to each bank in every pass, checked to give the model's
+response and exponent. The copy replays the shift decision with the four
+flag faults below. The generator fails unless each run's span has a pass
+that needs its faults and each fault changes at least 100 of its 8,192
+words (7,443 to 8,173 do).
+
+Mutants
+~~~~~~~
+
+``mutants/*.patch`` are deliberate bugs for ``patch -p1`` against the
+release 1.1 sources in ``build/eco1/src``. ``check_mutants.sh`` copies the
+sources to ``build/xbench/mutants/NAME``, applies one patch, writes a
+``design.json`` that names this bench as the design's bench (the sign-off
+bench check runs only that one), and runs ``signoff run ... --only
+design,bench``. It fails if the unpatched copy fails a run, if any patch is
+not caught, or if a copy gives no report. ``SOURCE``, ``CONFIG`` and
+``WORK`` pick another copy (``--unpatched`` runs the copy alone).
+
+=========================  ==============================================  ==========================
+patch                      bug                                             caught by
+=========================  ==============================================  ==========================
+``fft_imag_pos_bank0``     bank 0's half flag ignores ``imag_part >=``     ``imag_even``
+                           ``level``
+``fft_imag_pos_bank1``     the same in bank 1                              ``imag_odd``, ``twiddle``
+``fft_imag_bit2_bank0``    bank 0's half flag compares with -16380         ``imag_even``
+``fft_imag_bit2_bank1``    the same in bank 1                              ``imag_odd``
+``fft_bank1_reaches``      bank 1's ``reaches(...)`` stuck at 0            ``imag_odd``, ``twiddle``
+``fft_write_half1``        ``write_half[1]`` stuck at 0 in ``|write_half``  ``imag_odd``, ``twiddle``
+``span_skip_short1``       a start that abandons a short capture 1 is      ``short_capture``
+                           also counted in ``SKIPPED``
+=========================  ==============================================  ==========================
+
+The trial draws name the flag faults without a bank, so each is written for
+either bank.
+
+Running
+~~~~~~~
+
+The bench runs from the project root as an ``[[extra_bench]]`` entry::
+
+    [[extra_bench]]
+    top = "ova_rx_xbench"
+    files = ["tests/extra/ova_rx_xbench.sv"]
+    inc = ["tests/extra"]
+    plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle"]
+    timescale = "1ns/1ps"
+
+Sign-off runs an added bench only in its coverage and mutation checks, not
+in its bench and gate-level checks. ``make xbench-levels`` therefore also
+runs it as the design's bench of a copy of each grade level's configuration
+(``scripts/extra_bench_level.py``), through sign-off's bench and gate-level
+checks on that level's synthesized and routed netlists, and
+``make xbench-mutants`` runs ``tests/extra/check_mutants.sh``. The four runs
+take about 4.5 s together at 9.615 ns and 4.2 s at 8.741 ns, and the bench
+reads no file at run time.
+
+Limits
+~~~~~~
+
+- No loadable table can make any pass saturate. Forward stages 10 and 11
+  use only ``k`` = 0 and 512, so the forward outputs stay within 16,383, the
+  gate pass within 32,766 for any weight, and the block shifts hold every
+  other butterfly within 32,767 (inverse within 24,576) for any 16-bit
+  ``C`` and ``S`` (:doc:`interface`, "Tables"). The butterfly's saturation
+  logic is therefore not reachable, and the ``twiddle`` run checks the
+  result words of such a table, not a saturation. This bound is worked by
+  hand and is not machine-checked.
+- The shift faults are met in the gate pass only. No case drives a
+  butterfly pass whose only parts at 2**14 are imaginary or in one bank.
+- ``m_res_tready`` is never low, and the first word that ends a short
+  capture 1 always carries its own marker, never one left by a dropped word.
+
 Options
 -------
 

@@ -1,0 +1,555 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from ova import engine                                      # noqa: E402
+from ova.fixed import bitrev, parity, round_n, sat          # noqa: E402
+from ova.frontend import HILBERT_REACH, FrontEnd            # noqa: E402
+from ova.jones import jones_words                           # noqa: E402
+from ova.receiver import (RECORD_POINTS, Config, SpanControl,  # noqa: E402
+                          pair_result, sweeps_from_events)
+from ova.tables import UNITY, taper_table, twiddle_table    # noqa: E402
+
+COMMAND = "python3 tests/extra/gen_xbench.py"
+OUTPUT = os.path.join(ROOT, "tests", "extra", "ova_rx_xbench_vectors.svh")
+
+# STIMULUS
+# The auxiliary fringe advances 0.1 turn a word and every detector is a
+# cosine of one cycle a turn, so each channel repeats every ten words.
+PATTERN_WORDS = 10
+FRINGE = 0.1
+AUX_AMPLITUDE = 6000
+WORD_GAP = 2
+STOP_GAP = 1000
+GRID_START = 0x10000
+LEAD_WORDS = 40
+FILL_WORDS = 30
+TAIL_WORDS = 40
+SHORT_WORDS = 1500
+
+SPAN_WORDS = 4 * RECORD_POINTS
+HALF, QUARTER = 1 << 14, 1 << 13
+
+
+def adc(value):
+    return max(-8191, min(8191, int(math.floor(value + 0.5))))
+
+
+def tone(amplitude, phase):
+    return [adc(amplitude * math.cos(2 * math.pi * FRINGE * w + phase))
+            for w in range(PATTERN_WORDS)]
+
+
+AUX = tone(AUX_AMPLITUDE, 0.0)
+
+
+class Stream:
+    """Pieces of words, each with one detector set and its markers."""
+
+    def __init__(self):
+        self.sets = []
+        self.segments = []
+
+    def detector_set(self, x, y):
+        self.sets.append((x, y))
+        return len(self.sets) - 1
+
+    def segment(self, span_expected):
+        self.segments.append({"pieces": [], "span": span_expected})
+
+    def piece(self, words, detectors, user=0, last=False):
+        self.segments[-1]["pieces"].append((words, detectors, user, int(last)))
+
+    def sweep(self, words, detectors, state, last=True):
+        self.piece(words, detectors, 1 | (state << 1), last)
+
+    def words(self):
+        """(gap, tdata, tuser, tlast) of every word, and the segment of each."""
+        lines, segment_of = [], []
+        number = 0
+        for s, segment in enumerate(self.segments):
+            first = True
+            for words, detectors, user, last in segment["pieces"]:
+                x, y = self.sets[detectors]
+                for i in range(words):
+                    phase = number % PATTERN_WORDS
+                    tdata = ((AUX[phase] & 0x3FFF) | ((x[phase] & 0x3FFF) << 16)
+                             | ((y[phase] & 0x3FFF) << 32))
+                    gap = STOP_GAP if first and s > 0 else WORD_GAP
+                    lines.append((gap, tdata, user if i == 0 else 0,
+                                  last if i == words - 1 else 0))
+                    segment_of.append(s)
+                    number += 1
+                    first = False
+        return lines, segment_of
+
+
+def sweep_words(k0, points):
+    """Words for the given points at GRID_STEP k0 * 32 (k0 / 2048 turn)."""
+    return int(math.ceil(points * k0 / (2048 * FRINGE))) + 40
+
+
+# ENGINE WITH THE BLOCK-SHIFT FLAGS OF EACH BANK
+# The same arithmetic as ova.engine, keeping for every pass the extremes of
+# the parts written to each bank, so that a mutant of the shift decision
+# can be replayed. It is checked against ova.engine on every record.
+
+def fresh_extremes():
+    return [[-1 << 20, 1 << 20, -1 << 20, 1 << 20] for _ in range(2)]
+
+
+def note(extremes, p, re, im):
+    bank = extremes[parity(p)]
+    bank[0] = max(bank[0], re)
+    bank[1] = min(bank[1], re)
+    bank[2] = max(bank[2], im)
+    bank[3] = min(bank[3], im)
+
+
+def reaches(bank, level, positive_imag=True, negative_imag_level=None):
+    low = -level if negative_imag_level is None else negative_imag_level
+    return (bank[0] >= level or bank[1] <= -level or (positive_imag and bank[2] >= level)
+            or bank[3] <= low)
+
+
+def decide(extremes, mutant=None):
+    half = []
+    for number, bank in enumerate(extremes):
+        if mutant == ("imag_pos", number):
+            half.append(reaches(bank, HALF, positive_imag=False))
+        elif mutant == ("imag_neg_bit2", number):
+            half.append(reaches(bank, HALF, negative_imag_level=-16380))
+        elif mutant == ("bank1_half", number):
+            half.append(False)
+        else:
+            half.append(reaches(bank, HALF))
+    if any(half):
+        return 2
+    if any(reaches(bank, QUARTER) for bank in extremes):
+        return 1
+    return 0
+
+
+MUTANTS = [("imag_pos", 0), ("imag_pos", 1), ("imag_neg_bit2", 0), ("imag_neg_bit2", 1),
+           ("bank1_half", 1)]
+
+
+def transform(record, config, mutant=None):
+    """Response, exponent, the extremes of every pass and saturation counts."""
+    w = engine.twiddles(config.twiddle_words)
+    re = [sat(v, 16) for v in record]
+    im = [0] * RECORD_POINTS
+    passes, clipped = [], {"butterfly": 0, "gate": 0}
+
+    def clip(v):
+        if not -32768 <= v <= 32767:
+            clipped[stage_kind] += 1
+        return sat(v, 16)
+
+    stage_kind = "butterfly"
+    exponent, sh = 0, 1
+    for stage in range(1, 12):
+        half = 1 << (11 - stage)
+        step = 1 << (stage - 1)
+        n = 15 + sh
+        extremes = fresh_extremes()
+        for base in range(0, RECORD_POINTS, 2 * half):
+            for offset in range(half):
+                p, q = base + offset, base + offset + half
+                c, s = w[offset * step]
+                ar, ai, br, bi = re[p], im[p], re[q], im[q]
+                re[p] = clip(round_n(ar + br, sh))
+                im[p] = clip(round_n(ai + bi, sh))
+                er, ei = ar - br, ai - bi
+                re[q] = clip(round_n(er * c + ei * s, n))
+                im[q] = clip(round_n(ei * c - er * s, n))
+                note(extremes, p, re[p], im[p])
+                note(extremes, q, re[q], im[q])
+        exponent += sh
+        passes.append(("forward %d" % stage, extremes, stage < 11))
+        sh = decide(extremes, mutant)
+
+    stage_kind = "gate"
+    extremes = fresh_extremes()
+    for p in range(RECORD_POINTS):
+        weight = engine.gate_weight(bitrev(p), config.taper_words, config.gate_start,
+                                    config.gate_width, config.taper_len)
+        re[p] = clip(round_n(re[p] * weight, 15))
+        im[p] = clip(round_n(im[p] * weight, 15))
+        note(extremes, p, re[p], im[p])
+    passes.append(("gate", extremes, True))
+    sh = decide(extremes, mutant)
+
+    stage_kind = "butterfly"
+    for stage in range(1, 12):
+        half = 1 << (stage - 1)
+        step = 1 << (11 - stage)
+        n = 15 + sh
+        extremes = fresh_extremes()
+        for base in range(0, RECORD_POINTS, 2 * half):
+            for offset in range(half):
+                p, q = base + offset, base + offset + half
+                c, s = w[offset * step]
+                br, bi = re[q], im[q]
+                tr = br * c - bi * s
+                ti = bi * c + br * s
+                ar, ai = re[p] * UNITY, im[p] * UNITY
+                re[p] = clip(round_n(ar + tr, n))
+                im[p] = clip(round_n(ai + ti, n))
+                re[q] = clip(round_n(ar - tr, n))
+                im[q] = clip(round_n(ai - ti, n))
+                note(extremes, p, re[p], im[p])
+                note(extremes, q, re[q], im[q])
+        exponent += sh
+        passes.append(("inverse %d" % stage, extremes, stage < 11))
+        sh = decide(extremes, mutant)
+    return list(zip(re, im)), exponent, passes, clipped
+
+
+# PASSES THAT THE SHIFT MUTANTS CHANGE
+
+def only_positive_imag(extremes, bank):
+    """Parts at 2**14 only as positive imaginary parts, and only in one bank."""
+    own, other = extremes[bank], extremes[1 - bank]
+    return (own[2] >= HALF and not reaches(own, HALF, positive_imag=False)
+            and not reaches(other, HALF))
+
+
+def imag_edge(extremes, bank):
+    """An imaginary part of -16383 to -16380 in a pass below 2**14."""
+    return (-16383 <= extremes[bank][3] <= -16380
+            and not any(reaches(b, HALF) for b in extremes))
+
+
+def bank1_only(extremes):
+    return reaches(extremes[1], HALF) and not reaches(extremes[0], HALF)
+
+
+CONDITIONS = {
+    ("imag_pos", 0): lambda e: only_positive_imag(e, 0),
+    ("imag_pos", 1): lambda e: only_positive_imag(e, 1),
+    ("imag_neg_bit2", 0): lambda e: imag_edge(e, 0),
+    ("imag_neg_bit2", 1): lambda e: imag_edge(e, 1),
+    ("bank1_half", 1): bank1_only,
+}
+
+
+# RUNS
+
+class Run:
+    def __init__(self, name, grid_step, gate_start, gate_width, taper_len, taper, twiddle,
+                 wanted=()):
+        self.name = name
+        self.config = Config(grid_step, GRID_START, gate_start, gate_width, taper_len,
+                             taper, twiddle)
+        self.stream = Stream()
+        self.wanted = list(wanted)        # mutants that this run's spans must catch
+        self.spans = []
+        self.counters = []
+        self.notes = []
+
+
+def padded_taper(first):
+    """Entries past the gate's reach hold a pattern, so a wrong read shows."""
+    return list(first) + [(0x2F1B * i + 0x0C35) & 0xFFFF for i in range(len(first), 256)]
+
+
+def imag_run(name, k0, amplitudes, wanted):
+    """One time index gated, holding a purely imaginary or real tone bin.
+
+    Record 0 takes its bin to positive imaginary parts above 2**14, record 1
+    to an imaginary part of -16383 to -16380, record 2 to a real part and
+    record 3 to a negative imaginary part above 2**14. The bin lies in bank
+    parity(k0) of set A after the gate.
+    """
+    phases = [math.pi / 2, -math.pi / 2, 0.0, -math.pi / 2]
+    table = twiddle_table()
+    probe = Run(name, k0 * 32, k0, 1, 1, padded_taper([UNITY]), table)
+    build_imag_stream(probe, k0, amplitudes, phases)
+    sweeps = front_end(probe)[0]
+    records = list(sweeps[0].records()) + list(sweeps[1].records())
+    bins = [engine.forward(r, table)[0][bitrev(k0)] for r in records]
+
+    # taper weight that puts record 1's bin in the window, middle choice
+    weights = [wt for wt in range(UNITY, 1 << 16)
+               if -16382 <= round_n(bins[1][1] * wt, 15) <= -16381]
+    assert weights, (name, bins)
+    weight = weights[len(weights) // 2]
+    run = Run(name, k0 * 32, k0, 1, 1, padded_taper([weight]), table, wanted)
+    build_imag_stream(run, k0, amplitudes, phases)
+    run.notes.append("k0 %d (bank %d), taper entry 0 = %d, bins %s"
+                     % (k0, parity(k0), weight, bins))
+    return run
+
+
+def build_imag_stream(run, k0, amplitudes, phases):
+    stream = run.stream
+    state0 = stream.detector_set(tone(amplitudes[0], phases[0]), tone(amplitudes[1], phases[1]))
+    state1 = stream.detector_set(tone(amplitudes[2], phases[2]), tone(amplitudes[3], phases[3]))
+    words = sweep_words(k0, RECORD_POINTS)
+    stream.segment(span_expected=True)
+    stream.piece(LEAD_WORDS, state0)
+    stream.sweep(words, state0, 0)
+    stream.piece(FILL_WORDS // 3, state0)
+    stream.piece(FILL_WORDS - FILL_WORDS // 3, state1)
+    stream.sweep(words, state1, 1)
+    stream.piece(TAIL_WORDS, state1)
+
+
+def short_capture_run():
+    """Short state-1 sweeps closed by a first word, then a whole span."""
+    k0 = 300
+    run = Run("short_capture", k0 * 32, 280, 48, 12, taper_table(12), twiddle_table())
+    stream = run.stream
+    quiet = stream.detector_set(tone(5000, 0.3), tone(4000, 1.1))
+    busy = stream.detector_set(tone(6500, 2.0), tone(3000, -0.7))
+    full = sweep_words(k0, RECORD_POINTS)
+
+    # the state-0 first word that ends the short sweep must open nothing
+    stream.segment(span_expected=False)
+    stream.piece(LEAD_WORDS, quiet)
+    stream.sweep(full, quiet, 0)
+    stream.piece(FILL_WORDS, quiet)
+    stream.sweep(SHORT_WORDS, busy, 1, last=False)
+    stream.sweep(full, quiet, 0)
+    stream.piece(FILL_WORDS, busy)
+    stream.sweep(full, busy, 1)
+    stream.piece(TAIL_WORDS, busy)
+
+    # a state-1 first word ends it, and the next pair is a span
+    stream.segment(span_expected=True)
+    stream.piece(LEAD_WORDS, quiet)
+    stream.sweep(full, quiet, 0)
+    stream.piece(FILL_WORDS, busy)
+    stream.sweep(SHORT_WORDS, busy, 1, last=False)
+    stream.sweep(full, busy, 1)
+    stream.piece(FILL_WORDS, quiet)
+    stream.sweep(full, quiet, 0)
+    stream.piece(FILL_WORDS // 3, quiet)
+    stream.piece(FILL_WORDS - FILL_WORDS // 3, busy)
+    stream.sweep(full, busy, 1)
+    stream.piece(TAIL_WORDS, busy)
+    return run
+
+
+def large_twiddles(seed):
+    """Entries of magnitude 1.0 to 1.41 at random angles, some at -32768."""
+    rng = random.Random(seed)
+    words = []
+    for i in range(256):
+        while True:
+            c = rng.randrange(-32768, 32768)
+            s = rng.randrange(-32768, 32768)
+            if c * c + s * s > 1 << 30:
+                break
+        if i % 37 == 5:
+            c = -32768
+        if i % 41 == 7:
+            s = -32768
+        words.append((c & 0xFFFF) | ((s & 0xFFFF) << 16))
+    return words
+
+
+def twiddle_run():
+    """A twiddle table above 1.0 and taper weights up to 65535."""
+    k0 = 320
+    taper = [0xFFFF - 97 * d for d in range(256)]
+    run = Run("twiddle", k0 * 32, 700, 600, 256, taper, large_twiddles(11))
+    stream = run.stream
+    state0 = stream.detector_set(tone(7000, 0.4), tone(5200, 2.5))
+    state1 = stream.detector_set(tone(6100, -1.2), tone(7800, 0.9))
+    words = sweep_words(k0, RECORD_POINTS)
+    stream.segment(span_expected=True)
+    stream.piece(LEAD_WORDS, state0)
+    stream.sweep(words, state0, 0)
+    stream.piece(FILL_WORDS // 3, state0)
+    stream.piece(FILL_WORDS - FILL_WORDS // 3, state1)
+    stream.sweep(words, state1, 1)
+    stream.piece(TAIL_WORDS, state1)
+    return run
+
+
+# MODEL
+
+def front_end(run, check_lag=HILBERT_REACH):
+    lines, segment_of = run.stream.words()
+    front = FrontEnd(run.config.grid_step, run.config.grid_start, check_lag)
+    events, dropped = front.run(lines)
+    assert dropped == 0
+    segments = [segment_of[front.accepted[w].line] for w in front.event_words]
+    return sweeps_from_events(events), events, segments, front
+
+
+def sweep_signature(sweep):
+    return (sweep.state, sweep.ready, sweep.complete, sweep.count, tuple(sweep.points))
+
+
+def expect_run(run):
+    sweeps, events, segments, front = front_end(run)
+    other = front_end(run, 0)[0]
+    assert [sweep_signature(s) for s in sweeps] == [sweep_signature(s) for s in other], run.name
+    assert not [word for word in front.accepted
+                if word.first and word.since_restart < 20], run.name
+
+    control = SpanControl(run=True)
+    for number, segment in enumerate(run.stream.segments):
+        spans_before = len(control.spans)
+        for event, at in zip(events, segments):
+            if at == number:
+                control.event(event)
+        opened = [first for first, completed in control.spans[spans_before:] if completed]
+        if segment["span"]:
+            assert len(opened) == 1 and control.step == "busy", (run.name, number)
+            first = opened[0]
+            words, exponents = pair_result(sweeps[first], sweeps[first + 1], run.config)
+            run.spans.append((words, exponents, sweeps[first], sweeps[first + 1]))
+            control.finish()
+        else:
+            assert not opened and control.step == "waiting", (run.name, number)
+        overruns = sum(1 for event, at in zip(events, segments)
+                       if at <= number and event[0] == "overrun")
+        run.counters.append((control.skipped, control.abandoned, control.completed, overruns))
+    run.notes.append("sweeps %s" % [(s.state, s.ready, s.count) for s in sweeps])
+    run.notes.append("counters after each segment (SKIPPED, ABANDONED, SPANS, OVERRUNS) %s"
+                     % run.counters)
+
+
+def check_span(run, words, exponents, sweep_0, sweep_1):
+    """Replays the span with the shift mutants and records what it reaches."""
+    records = list(sweep_0.records()) + list(sweep_1.records())
+    responses, reached, clipped = [], set(), {"butterfly": 0, "gate": 0}
+    for r, record in enumerate(records):
+        response, exponent, passes, clips = transform(record, run.config)
+        assert (response, exponent) == engine.transform_record(
+            record, run.config.twiddle_words, run.config.taper_words, run.config.gate_start,
+            run.config.gate_width, run.config.taper_len), (run.name, r)
+        assert exponent == exponents[r]
+        responses.append(response)
+        for kind in clipped:
+            clipped[kind] += clips[kind]
+        for name, extremes, used in passes:
+            for mutant, condition in CONDITIONS.items():
+                if used and condition(extremes):
+                    reached.add(mutant)
+                    run.notes.append("record %d, %s: %s" % (r, name, mutant))
+    assert jones_words(responses, exponents) == words
+    run.notes.append("saturated parts: %s" % clipped)
+    run.clipped = clipped
+
+    for mutant in run.wanted:
+        assert mutant in reached, (run.name, mutant)
+        changed = [transform(record, run.config, mutant)[:2] for record in records]
+        mutant_words = jones_words([c[0] for c in changed], [c[1] for c in changed])
+        differ = sum(1 for a, b in zip(words, mutant_words) if a != b)
+        run.notes.append("%s changes %d of %d words" % (mutant, differ, SPAN_WORDS))
+        assert differ >= 100, (run.name, mutant, differ)
+
+
+# SYSTEMVERILOG
+
+def sv_array(name, bits, values, per_line=8, digits=None):
+    digits = digits or (bits + 3) // 4
+    text = ["  localparam logic [%d:0] %s [%d] = '{" % (bits - 1, name, len(values))]
+    for i in range(0, len(values), per_line):
+        chunk = ", ".join("%d'h%0*x" % (bits, digits, v) for v in values[i:i + per_line])
+        text.append("    " + chunk + ("," if i + per_line < len(values) else ""))
+    text.append("  };")
+    return text
+
+
+def sv_ints(name, values):
+    return ["  localparam int %s [%d] = '{%s};" % (name, len(values), ", ".join(map(str, values)))]
+
+
+def write_vectors(runs, path):
+    sets, pieces, segments, spans = [], [], [], []
+    for run in runs:
+        offset = len(sets)
+        sets += run.stream.sets
+        run.segment_first = len(segments)
+        for number, segment in enumerate(run.stream.segments):
+            first = len(pieces)
+            for words, detectors, user, last in segment["pieces"]:
+                pieces.append((words, detectors + offset, user, last))
+            span = -1
+            if segment["span"]:
+                span = len(spans)
+                spans.append(run.spans[len([s for s in run.stream.segments[:number]
+                                            if s["span"]])])
+            segments.append((first, len(pieces) - first, span) + run.counters[number])
+
+    lines = ["// generated by %s, do not edit" % COMMAND, ""]
+    lines += ["  // RUNS"]
+    lines += ["  localparam int RUNS = %d;" % len(runs)]
+    lines += ["  localparam string RUN_NAME [RUNS] = '{%s};"
+              % ", ".join('"%s"' % run.name for run in runs)]
+    lines += sv_ints("RUN_SEGMENT_FIRST", [run.segment_first for run in runs])
+    lines += sv_ints("RUN_SEGMENTS", [len(run.stream.segments) for run in runs])
+    lines += sv_array("RUN_GRID_STEP", 32, [run.config.grid_step for run in runs])
+    lines += sv_array("RUN_GRID_START", 32, [run.config.grid_start for run in runs])
+    lines += sv_array("RUN_GATE_START", 32, [run.config.gate_start for run in runs])
+    lines += sv_array("RUN_GATE_WIDTH", 32, [run.config.gate_width for run in runs])
+    lines += sv_array("RUN_TAPER_LEN", 32, [run.config.taper_len for run in runs])
+    lines += [""]
+    lines += ["  // TABLES, 256 ENTRIES A RUN"]
+    lines += sv_array("TAPER", 16, sum((run.config.taper_words for run in runs), []))
+    lines += sv_array("TWIDDLE", 32, sum((run.config.twiddle_words for run in runs), []))
+    lines += [""]
+    lines += ["  // WORD PATTERNS, TEN WORDS EACH"]
+    lines += sv_array("AUX_PATTERN", 14, [v & 0x3FFF for v in AUX], per_line=10)
+    lines += ["  localparam int DETECTOR_SETS = %d;" % len(sets)]
+    lines += sv_array("DETECTOR_X", 14, [v & 0x3FFF for x, _ in sets for v in x], per_line=10)
+    lines += sv_array("DETECTOR_Y", 14, [v & 0x3FFF for _, y in sets for v in y], per_line=10)
+    lines += [""]
+    lines += ["  // PIECES: WORDS, DETECTOR SET, TUSER OF THE FIRST WORD, TLAST OF THE LAST"]
+    lines += ["  localparam int PIECES = %d;" % len(pieces)]
+    for field, index in (("WORDS", 0), ("SET", 1), ("USER", 2), ("LAST", 3)):
+        lines += sv_ints("PIECE_%s" % field, [p[index] for p in pieces])
+    lines += [""]
+    lines += ["  // SEGMENTS: PIECES, SPAN OR -1, COUNTERS AFTER IT"]
+    lines += ["  localparam int SEGMENTS = %d;" % len(segments)]
+    for field, index in (("FIRST", 0), ("PIECES", 1), ("SPAN", 2), ("SKIPPED", 3),
+                         ("ABANDONED", 4), ("SPANS", 5), ("OVERRUNS", 6)):
+        lines += sv_ints("SEGMENT_%s" % field, [s[index] for s in segments])
+    lines += [""]
+    lines += ["  // RESULT WORDS OF EACH SPAN: TLAST, TUSER, TDATA"]
+    lines += ["  localparam int SPANS = %d;" % len(spans)]
+    lines += sv_array("EXPECT", 67, [(tlast << 66) | (tuser << 64) | tdata
+                                      for words, _, _, _ in spans
+                                      for tdata, tuser, tlast in words], per_line=4)
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=OUTPUT)
+    parser.add_argument("-v", "--verbose", action="store_true")
+    args = parser.parse_args()
+
+    imag_mutants_0 = [("imag_pos", 0), ("imag_neg_bit2", 0)]
+    imag_mutants_1 = [("imag_pos", 1), ("imag_neg_bit2", 1), ("bank1_half", 1)]
+    runs = [imag_run("imag_even", 300, (7000, 6000, 7000, 7000), imag_mutants_0),
+            imag_run("imag_odd", 333, (7000, 6000, 7000, 7000), imag_mutants_1),
+            short_capture_run(),
+            twiddle_run()]
+    for run in runs:
+        expect_run(run)
+        for words, exponents, sweep_0, sweep_1 in run.spans:
+            check_span(run, words, exponents, sweep_0, sweep_1)
+        if args.verbose:
+            for note_text in run.notes:
+                print("%s: %s" % (run.name, note_text))
+    write_vectors(runs, args.out)
+    print("wrote %s" % os.path.relpath(args.out, ROOT))
+
+
+if __name__ == "__main__":
+    main()

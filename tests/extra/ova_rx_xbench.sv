@@ -1,0 +1,367 @@
+// Added testbench of ova_rx for block shifts, short second sweeps and loaded twiddle tables.
+`timescale 1ns / 1ps
+
+module ova_rx_xbench;
+
+`include "ova_rx_xbench_vectors.svh"
+
+  localparam int SPAN_WORDS    = 8192;
+  localparam int ACK_LIMIT     = 1000;
+  localparam int SPAN_LIMIT    = 400000;     // cycles from the last word to the span's last result word
+  localparam int SETTLE_CYCLES = 2000;       // stream stopped, no span expected
+  localparam int ERROR_PRINTS  = 30;
+  localparam int MISS_PRINTS   = 8;
+
+  // REGISTER MAP
+  localparam logic [9:0] ADDR_CTRL       = 10'h000;
+  localparam logic [9:0] ADDR_STATUS     = 10'h001;
+  localparam logic [9:0] ADDR_GRID_STEP  = 10'h002;
+  localparam logic [9:0] ADDR_GRID_START = 10'h003;
+  localparam logic [9:0] ADDR_GATE_START = 10'h004;
+  localparam logic [9:0] ADDR_GATE_WIDTH = 10'h005;
+  localparam logic [9:0] ADDR_TAPER_LEN  = 10'h006;
+  localparam logic [9:0] ADDR_DROPPED    = 10'h010;
+  localparam logic [9:0] ADDR_OVERRUNS   = 10'h011;
+  localparam logic [9:0] ADDR_SKIPPED    = 10'h012;
+  localparam logic [9:0] ADDR_ABANDONED  = 10'h013;
+  localparam logic [9:0] ADDR_SPANS      = 10'h014;
+  localparam logic [9:0] ADDR_TAPER      = 10'h100;
+  localparam logic [9:0] ADDR_TWIDDLE    = 10'h200;
+
+  // DUT
+  logic        clk_core, rst_core_n, clk_reg, rst_reg_n;
+  logic        s_adc_tvalid;
+  logic [47:0] s_adc_tdata;
+  logic [1:0]  s_adc_tuser;
+  logic        s_adc_tlast;
+  logic        m_res_tvalid, m_res_tready;
+  logic [63:0] m_res_tdata;
+  logic [1:0]  m_res_tuser;
+  logic        m_res_tlast;
+  logic        reg_req, reg_we;
+  logic [9:0]  reg_addr;
+  logic [31:0] reg_wdata, reg_rdata;
+  logic        reg_ack;
+  logic        scan_en, test_mode;
+  logic [7:0]  scan_in, scan_out;
+
+  ova_rx dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_reg      (clk_reg),
+    .rst_reg_n    (rst_reg_n),
+    .s_adc_tvalid (s_adc_tvalid),
+    .s_adc_tdata  (s_adc_tdata),
+    .s_adc_tuser  (s_adc_tuser),
+    .s_adc_tlast  (s_adc_tlast),
+    .m_res_tvalid (m_res_tvalid),
+    .m_res_tready (m_res_tready),
+    .m_res_tdata  (m_res_tdata),
+    .m_res_tuser  (m_res_tuser),
+    .m_res_tlast  (m_res_tlast),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .reg_ack      (reg_ack),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  string       test_name;
+  int          run;
+  real         period_ns;
+  int          errors;
+  int          cycle;
+  int unsigned random_state;
+  bit          monitor_on;
+
+  // CLOCKS
+  initial begin
+    real half;
+    clk_core = 1'b0;
+    half = 9.615 / 2.0;
+    if ($value$plusargs("period_ns=%f", half)) half = half / 2.0;
+    forever #(half) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #7.389;
+    forever #20 clk_reg = ~clk_reg;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // MESSAGES
+  function automatic void finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("testbench found %0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void error(input string message);
+    errors++;
+    if (errors <= ERROR_PRINTS)
+      $display("ERROR at %0.1f ns (cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // RESULT STREAM
+  // Every accepted word is compared with the span that the running segment
+  // expects; a word while none is expected fails.
+  int          expected_span;
+  int          words_seen;
+  int          misses;
+  bit          last_valid;
+  logic [66:0] last_word;
+
+  function automatic void watch_results();
+    logic [66:0] got, want;
+    got = {m_res_tlast, m_res_tuser, m_res_tdata};
+    if ($isunknown(m_res_tvalid)) begin
+      error("m_res_tvalid unknown");
+      return;
+    end
+    if (last_valid && m_res_tvalid !== 1'b1) error("m_res_tvalid fell before its word was accepted");
+    if (m_res_tvalid && m_res_tready) begin
+      if (expected_span < 0) begin
+        misses++;
+        if (misses <= MISS_PRINTS) error($sformatf("result word %017h with no span expected", got));
+      end else if (words_seen >= SPAN_WORDS) begin
+        misses++;
+        if (misses <= MISS_PRINTS) error($sformatf("result word %017h after the span's last word", got));
+      end else begin
+        want = EXPECT[expected_span * SPAN_WORDS + words_seen];
+        if (got !== want) begin
+          misses++;
+          if (misses <= MISS_PRINTS)
+            error($sformatf("span %0d word %0d (point %0d, word %0d) is %017h, expected %017h",
+                            expected_span, words_seen, words_seen / 4, words_seen % 4, got, want));
+        end
+      end
+      words_seen++;
+    end
+    last_valid = m_res_tvalid && !m_res_tready;
+    last_word  = got;
+  endfunction
+
+  always @(posedge clk_core) if (monitor_on) watch_results();
+
+  // REGISTER HOST
+  // Bench code outside always blocks drives its signals 1 ns after the edge,
+  // because Verilator runs non-blocking assignments there as blocking ones.
+  task automatic reg_edge();
+    @(posedge clk_reg);
+    #1;
+  endtask
+
+  task automatic core_edge();
+    @(posedge clk_core);
+    #1;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waited;
+    bit acked;
+    reg_edge();
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    acked     = 1'b0;
+    read_data = '0;
+    for (waited = 0; waited < ACK_LIMIT && !acked; waited++) begin
+      reg_edge();
+      if (reg_ack === 1'b1) begin
+        acked     = 1'b1;
+        read_data = reg_rdata;
+      end
+    end
+    reg_req   = 1'b0;
+    reg_we    = next_random() > 32'h8000_0000;
+    reg_addr  = 10'(next_random());
+    reg_wdata = next_random();
+    if (!acked) error($sformatf("no reg_ack in %0d clk_reg cycles for an access to 0x%03h", ACK_LIMIT, address));
+    reg_edge();
+  endtask
+
+  task automatic reg_write(input logic [9:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    reg_access(1'b1, address, value, unused);
+  endtask
+
+  task automatic expect_read(input logic [9:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_access(1'b0, address, next_random(), value);
+    if (value !== expected)
+      error($sformatf("%s: 0x%03h read 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  // ADC STREAM
+  task automatic idle_inputs();
+    s_adc_tvalid = 1'b0;
+    s_adc_tdata  = {next_random(), next_random()};
+    s_adc_tuser  = 2'(next_random());
+    s_adc_tlast  = next_random() > 32'h8000_0000;
+  endtask
+
+  // Words come every second cycle and number from the first word of the run,
+  // which sets their place in the ten-word patterns.
+  task automatic drive_piece(input int piece, inout int number);
+    int set, phase;
+    set = PIECE_SET[piece];
+    for (int i = 0; i < PIECE_WORDS[piece]; i++) begin
+      phase = number % 10;
+      core_edge();
+      s_adc_tvalid = 1'b1;
+      s_adc_tdata  = {2'b00, DETECTOR_Y[set * 10 + phase], 2'b00, DETECTOR_X[set * 10 + phase],
+                      2'b00, AUX_PATTERN[phase]};
+      s_adc_tuser  = i == 0 ? 2'(PIECE_USER[piece]) : 2'b00;
+      s_adc_tlast  = i == PIECE_WORDS[piece] - 1 && PIECE_LAST[piece] != 0;
+      core_edge();
+      idle_inputs();
+      number++;
+    end
+  endtask
+
+  // CONFIGURATION
+  task automatic load_config(input bit full_readback);
+    for (int i = 0; i < 256; i++) begin
+      reg_write(ADDR_TAPER + 10'(i), {16'h0, TAPER[run * 256 + i]});
+      reg_write(ADDR_TWIDDLE + 10'(i), TWIDDLE[run * 256 + i]);
+    end
+    reg_write(ADDR_GRID_STEP, RUN_GRID_STEP[run]);
+    reg_write(ADDR_GRID_START, RUN_GRID_START[run]);
+    reg_write(ADDR_GATE_START, RUN_GATE_START[run]);
+    reg_write(ADDR_GATE_WIDTH, RUN_GATE_WIDTH[run]);
+    reg_write(ADDR_TAPER_LEN, RUN_TAPER_LEN[run]);
+
+    expect_read(ADDR_GRID_STEP, RUN_GRID_STEP[run], "GRID_STEP");
+    expect_read(ADDR_GRID_START, RUN_GRID_START[run], "GRID_START");
+    expect_read(ADDR_GATE_START, RUN_GATE_START[run], "GATE_START");
+    expect_read(ADDR_GATE_WIDTH, RUN_GATE_WIDTH[run], "GATE_WIDTH");
+    expect_read(ADDR_TAPER_LEN, RUN_TAPER_LEN[run], "TAPER_LEN");
+    for (int i = 0; i < 256; i++)
+      if (full_readback || i < 2 || i == 255) begin
+        expect_read(ADDR_TAPER + 10'(i), {16'h0, TAPER[run * 256 + i]}, "taper entry");
+        expect_read(ADDR_TWIDDLE + 10'(i), TWIDDLE[run * 256 + i], "twiddle entry");
+      end
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after loading the tables");
+  endtask
+
+  // SEGMENTS
+  // A segment is a run of words with RUN set and a stop after it. The
+  // counters are read once its span has been checked, or once the stream
+  // has been quiet for a while when it must open none.
+  task automatic play_segment(input int segment, inout int number);
+    int span, waited;
+    span = SEGMENT_SPAN[segment];
+    reg_write(ADDR_CTRL, 32'h1);
+    words_seen    = 0;
+    expected_span = span;
+    for (int p = 0; p < SEGMENT_PIECES[segment]; p++) drive_piece(SEGMENT_FIRST[segment] + p, number);
+
+    if (span >= 0) begin
+      waited = 0;
+      while (words_seen < SPAN_WORDS && waited < SPAN_LIMIT) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      repeat (200) @(posedge clk_core);
+      if (words_seen != SPAN_WORDS)
+        error($sformatf("segment %0d: %0d result words, not %0d", segment, words_seen, SPAN_WORDS));
+      else $display("segment %0d: span %0d sent its %0d words %0d cycles after the last ADC word",
+                    segment, span, SPAN_WORDS, waited);
+    end else repeat (SETTLE_CYCLES) @(posedge clk_core);
+
+    reg_write(ADDR_CTRL, 32'h0);
+    expected_span = -1;
+    expect_read(ADDR_STATUS, 32'h1, $sformatf("segment %0d: STATUS with RUN clear", segment));
+    expect_read(ADDR_SKIPPED, SEGMENT_SKIPPED[segment], $sformatf("segment %0d: SKIPPED", segment));
+    expect_read(ADDR_ABANDONED, SEGMENT_ABANDONED[segment], $sformatf("segment %0d: ABANDONED", segment));
+    expect_read(ADDR_SPANS, SEGMENT_SPANS[segment], $sformatf("segment %0d: SPANS", segment));
+    expect_read(ADDR_OVERRUNS, SEGMENT_OVERRUNS[segment], $sformatf("segment %0d: OVERRUNS", segment));
+    expect_read(ADDR_DROPPED, 32'h0, $sformatf("segment %0d: DROPPED", segment));
+  endtask
+
+  // RESETS
+  task automatic reset_both();
+    rst_core_n   = 1'b0;
+    rst_reg_n    = 1'b0;
+    reg_req      = 1'b0;
+    reg_we       = 1'b0;
+    reg_addr     = '0;
+    reg_wdata    = '0;
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    scan_in      = '0;
+    m_res_tready = 1'b1;
+    idle_inputs();
+    repeat (6) @(posedge clk_reg);
+    #3.1;
+    rst_core_n = 1'b1;
+    @(posedge clk_reg);
+    #11.3;
+    rst_reg_n = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    monitor_on = 1'b1;
+  endtask
+
+  initial begin : main
+    int   number;
+    real  watchdog_ns;
+    errors        = 0;
+    monitor_on    = 1'b0;
+    expected_span = -1;
+    words_seen    = 0;
+    misses        = 0;
+    last_valid    = 1'b0;
+    random_state  = 32'h2545_f491;
+
+    test_name = "imag_even";
+    void'($value$plusargs("test=%s", test_name));
+    period_ns = 9.615;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    run = -1;
+    for (int r = 0; r < RUNS; r++) if (RUN_NAME[r] == test_name) run = r;
+    if (run < 0) begin
+      error({"unknown test ", test_name});
+      finish_run();
+    end
+    $display("xbench: test %s, %0d segments, clk_core %0.3f ns", test_name, RUN_SEGMENTS[run], period_ns);
+
+    watchdog_ns = (200000.0 + 450000.0 * RUN_SEGMENTS[run]) * period_ns;
+    fork
+      begin
+        #(watchdog_ns);
+        error($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    reset_both();
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after reset");
+    load_config(test_name == "twiddle");
+
+    number = 0;
+    for (int s = 0; s < RUN_SEGMENTS[run]; s++) play_segment(RUN_SEGMENT_FIRST[run] + s, number);
+    if (misses > MISS_PRINTS) error($sformatf("%0d result words differed or came unexpected in all", misses));
+    finish_run();
+  end
+
+endmodule
