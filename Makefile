@@ -82,18 +82,21 @@ ci:
 ci-eco: eco-patches-apply
 	cd $(ECO_SRC) && python3 tests/model/run_all.py
 
-# The grade in CI: its patches apply to the release 1.1 sources, and its
-# bench entry is release 1.1's
-ci-grade: grade-patches-apply check-grade-bench
+# The grade in CI: its patches apply to the release 1.1 sources, its bench
+# entry is release 1.1's, and the added bench's vectors are its generator's
+ci-grade: grade-patches-apply check-grade-bench xbench-vectors
 
 # The lock, design and bench checks of the ECO and grade levels, four at a
-# time; the grade's run the added bench too, at the grade's clock
+# time. The grade's levels run coverage too, which is where sign-off runs
+# the added bench.
 CI_BENCH_LEVELS := $(TOP)_eco1 $(TOP)_revb_eco1 $(TOP)_g114 $(TOP)_revb_g114
 CI_BENCH_JOBS   ?= 4
+ci_bench_checks  = lock,design,bench$(if $(findstring _g114,$(1)),$(comma)coverage)
+comma           := ,
 
 ci-benches: eco-source grade-source
 	$(SIDE_BY_SIDE) $(foreach level,$(CI_BENCH_LEVELS),"$(level)=signoff run signoff/$(level).toml \
-	    --only lock,design,bench --out $(SIGNOFF_CI_OUT)_$(level) -j $(CI_BENCH_JOBS)")
+	    --only $(call ci_bench_checks,$(level)) --out $(SIGNOFF_CI_OUT)_$(level) -j $(CI_BENCH_JOBS)")
 
 # BENCH AT THE SPEED GRADE'S CLOCK
 # Both benches run every run on their RTL with clk_core at SPEED_PERIOD, so a

@@ -169,7 +169,7 @@ compare-timing: flow-timing scripts/compare_timing.py
 # The base's levels carry no revision in their names (ova_rx, ova_rx_eco1, ova_rx_g114)
 SIGNOFF_CONFIG = signoff/$(TOP)$(patsubst _base%,%,_$(ROUTE_REV))$(if $(ECO),_$(ECO)).toml
 SIGNOFF_OUT   ?= build/signoff_$(LEVEL)
-SIGNOFF_JOBS  ?= 8
+SIGNOFF_JOBS  ?= 4
 
 .PHONY: signoff signoff-layouts signoff-revision layout-checks flow-timing compare-timing \
         $(PNR_REVISIONS:%=signoff-%) $(PNR_REVISIONS:%=signoff-%-eco1)
@@ -198,17 +198,20 @@ $(PNR_REVISIONS:%=signoff-%-eco1): signoff-%-eco1:
 	$(MAKE) ROUTE_REV=$* ECO=eco1 signoff-revision
 
 # ALL LEVELS
-# The layouts of both revisions are built side by side, 1.0 first and then
-# ECO 1 on them. Then each revision signs off its 1.0 level and its ECO
-# level in turn, side by side with the other revision, and make signoff fails
-# if any level or own check fails.
+# The 1.0 layouts of both revisions are built side by side, then ECO 1 on
+# them beside the speed grade's layouts. Then each revision signs off its
+# 1.0 level and its ECO level in turn, side by side with the other revision
+# and with the two grade levels, and make signoff fails if any level or own
+# check fails. Each sign-off run takes SIGNOFF_JOBS threads.
 SIDE_BY_SIDE = LOG_DIR=build/side_by_side bash scripts/side_by_side.sh
 
 signoff-layouts:
-	$(MAKE) synth eco-synth
+	$(MAKE) synth eco-synth grade-synth
 	$(SIDE_BY_SIDE) "route_base=$(MAKE) route-base" "route_revb=$(MAKE) route-revb"
-	$(SIDE_BY_SIDE) "eco1_base=$(MAKE) eco1-base" "eco1_revb=$(MAKE) eco1-revb"
+	$(SIDE_BY_SIDE) "eco1_base=$(MAKE) eco1-base" "eco1_revb=$(MAKE) eco1-revb" \
+	    "g114_base=$(MAKE) route-base-g114" "g114_revb=$(MAKE) route-revb-g114"
 
 signoff: signoff-layouts
 	$(SIDE_BY_SIDE) "signoff_base=$(MAKE) signoff-base; first=\$$?; $(MAKE) signoff-base-eco1 && exit \$$first" \
-	    "signoff_revb=$(MAKE) signoff-revb; first=\$$?; $(MAKE) signoff-revb-eco1 && exit \$$first"
+	    "signoff_revb=$(MAKE) signoff-revb; first=\$$?; $(MAKE) signoff-revb-eco1 && exit \$$first" \
+	    "signoff_base_g114=$(MAKE) signoff-base-g114" "signoff_revb_g114=$(MAKE) signoff-revb-g114"

@@ -81,3 +81,35 @@ compare-pins-$(GRADE_NAME):
 compare-pins-$(GRADE_NAME)-placed:
 	$(MAKE) ROUTE_REV=base_$(GRADE_NAME) GRADE_PINS_STAGE=6_detail_place compare-pins-$(GRADE_NAME)
 	$(MAKE) ROUTE_REV=revb_$(GRADE_NAME) GRADE_PINS_STAGE=6_detail_place compare-pins-$(GRADE_NAME)
+
+# ADDED BENCH
+# Sign-off runs the added bench only in coverage and mutants, so each grade
+# level's configuration is copied with the added bench as the design's
+# bench, and sign-off's bench and gate-level checks run it on the level's
+# RTL, synthesized netlist and routed netlist.
+XBENCH_LEVELS_DIR := build/xbench_levels
+XBENCH_JOBS       ?= 4
+
+.PHONY: xbench-levels xbench-mutants xbench-vectors $(PNR_REVISIONS:%=xbench-level-%)
+
+$(PNR_REVISIONS:%=xbench-level-%): xbench-level-%: $(GRADE_DESIGN)
+	python3 scripts/extra_bench_level.py --design $(GRADE_DESIGN) \
+	    --config signoff/$(TOP)$(patsubst _base,,_$*)_$(GRADE_NAME).toml --out $(XBENCH_LEVELS_DIR)/$*
+	signoff run $(XBENCH_LEVELS_DIR)/$*/$(TOP)$(patsubst _base,,_$*)_$(GRADE_NAME).toml --only design,bench,gatesim \
+	    -D layout=$(PNR_PREFIX)$*_$(GRADE_NAME)/final --out $(XBENCH_LEVELS_DIR)/$*/signoff -j $(XBENCH_JOBS) \
+	    > $(XBENCH_LEVELS_DIR)/$*/signoff.log 2>&1; status=$$?; tail -4 $(XBENCH_LEVELS_DIR)/$*/signoff.log; \
+	    test $$status -eq 0 && grep -q "^SIGNOFF PARTIAL" $(XBENCH_LEVELS_DIR)/$*/signoff.log \
+	    && ! grep -q "^FAIL" $(XBENCH_LEVELS_DIR)/$*/signoff.log
+
+xbench-levels: $(PNR_REVISIONS:%=xbench-level-%)
+
+# The added bench passes on release 1.1's RTL and fails on each of its
+# deliberate bugs there
+xbench-mutants: eco-source
+	bash tests/extra/check_mutants.sh
+
+# The committed vectors are the generator's
+xbench-vectors:
+	@mkdir -p build/xbench_vectors
+	python3 tests/extra/gen_xbench.py --out build/xbench_vectors/ova_rx_xbench_vectors.svh
+	cmp build/xbench_vectors/ova_rx_xbench_vectors.svh tests/extra/ova_rx_xbench_vectors.svh

@@ -62,10 +62,12 @@ $(VIEWS_BUILD)/$(TOP).gds: $(ROUTE_BUILD)/final.gds
 
 views-level: $(VIEWS_FILES)
 
-# make views builds the views of all four levels: release 1.0 and ECO 1 of
-# each revision. views-REVISION and views-REVISION-eco1 build one.
+# make views builds the views of all six levels: release 1.0, ECO 1 and the
+# speed grade of each revision. views-REVISION and views-REVISION-eco1 build
+# one; the grade's are views-REVISION-g114.
 views:
-	$(foreach r,$(PNR_REVISIONS),$(MAKE) ROUTE_REV=$(r) views-level && $(MAKE) ROUTE_REV=$(r) ECO=eco1 views-level && ) true
+	$(foreach r,$(PNR_REVISIONS),$(MAKE) ROUTE_REV=$(r) views-level && $(MAKE) ROUTE_REV=$(r) ECO=eco1 views-level && \
+	    $(GRADE_MAKE) ROUTE_REV=$(r)_g114 views-level && ) true
 
 $(PNR_REVISIONS:%=views-%): views-%:
 	$(MAKE) ROUTE_REV=$* views-level
@@ -90,3 +92,9 @@ $(PNR_REVISIONS:%=check-views-%): check-views-%:
 
 $(PNR_REVISIONS:%=check-views-%-eco1): check-views-%-eco1:
 	$(MAKE) ROUTE_REV=$* ECO=eco1 check-views
+
+$(PNR_REVISIONS:%=views-%-g114): views-%-g114:
+	$(GRADE_MAKE) ROUTE_REV=$*_g114 views-level
+
+$(PNR_REVISIONS:%=check-views-%-g114): check-views-%-g114:
+	$(GRADE_MAKE) ROUTE_REV=$*_g114 check-views

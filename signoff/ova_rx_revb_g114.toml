@@ -87,6 +87,16 @@ what = "unread_input"
 names = ["s_adc_tdata[14]", "s_adc_tdata[15]", "s_adc_tdata[30]", "s_adc_tdata[31]", "s_adc_tdata[46]", "s_adc_tdata[47]"]
 reason = "padding bits of the ADC word, zero by the interface and read by nothing"
 
+# ADDED BENCH
+# Block shifts decided by imaginary parts or by one bank alone, a start that
+# abandons a short capture 1, and a twiddle table above 1.0, against the model
+[[extra_bench]]
+top = "ova_rx_xbench"
+files = ["tests/extra/ova_rx_xbench.sv"]
+inc = ["tests/extra"]
+plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle"]
+timescale = "1ns/1ps"
+
 # POWER
 [power]
 workload = "test=workload"
