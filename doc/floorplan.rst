@@ -332,3 +332,45 @@ orientations and facing, the eight chains with their balance and ends, and
 the layer settings. Its test builds a miniature layout that
 passes and fails it with one macro turned. ``make picture-base`` draws the
 placed design into ``runs/``.
+
+Speed grade 114
+---------------
+
+The grade's levels (``ova_rx_g114``, ``ova_rx_revb_g114``) are placed and
+routed afresh from the grade's netlist with the same outline, pins, pin order,
+power grid, macro rows and orientations as their revisions' 1.0 layouts. No
+macro moved. The revision files ``flow/base_g114.tcl`` and
+``flow/revb_g114.tcl`` read the 1.x ones and then ``flow/g114.tcl``, which
+changes only these settings:
+
+- In the second revision the front end's column reaches 310 um below the
+  tables' halo instead of 240 um, the engine 350 um instead of 290 um, and
+  the Jones region is 200 um high instead of 240 um. The grade's netlist
+  would have filled the 1.x front-end region to 88% before placement, and
+  the repairs at 8.741 ns lean on it. The floorplan check holds each grade
+  layout's front end to a placed density of 85% (``region_density_max``).
+- The base's utilization band is 49% to 52%, because the grade's netlist,
+  synthesized for 8.741 ns, is 1.7% larger in the same die.
+
+The operand registers belong to the engine region with the butterfly, and
+the engine's write words now leave registers (:doc:`plan`, section "Speed
+grade 114"), so the crossings to the buffer and response wrappers start at a
+register in the engine and end on the wrapper's address register with no
+logic after the wire. Cell areas after scan replacement, from ``flow/areas.py
+regions --revisions base_g114 revb_g114``, and the placed densities from the
+floorplan check:
+
+=========  ===========  ==========  ==========  ===========  ==========  ==========
+region     cells (mm2)  base util.  base        revb area    revb util.  revb
+                        (%)         placed (%)  (mm2)        (%)         placed (%)
+=========  ===========  ==========  ==========  ===========  ==========  ==========
+out_fifo   0.100        75          77.2        0.132        75          77.3
+front_end  0.345        79          81.9        0.424        81          84.3
+engine     0.167        70          71.0        0.285        59          60.2
+jones      0.119        64          64.1        0.153        78          78.2
+=========  ===========  ==========  ==========  ===========  ==========  ==========
+
+The base's areas are the 1.x ones (0.435 mm2 for the front end). At the same
+place the 1.x netlist filled the 1.x front end of the second revision to
+88.7%. The floorplan check failed the 1.x second revision's placement
+against the grade's bound (86.7% in the grade's region, above 85%).

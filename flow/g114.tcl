@@ -1,6 +1,13 @@
 # SPEED GRADE 114
 # Read after the common settings, so these replace them for the grade
 
+# OUTLINE
+# The grade keeps the 1.0 die of each revision, and its netlist, synthesized
+# for 8.741 ns, is 1.7% larger, so the base's band reaches one point higher
+if {$strip_height == 0.0} {
+  set utilization_band {0.49 0.52}
+}
+
 # REGIONS
 # The second revision's front end was 85% full before placement at 9.615 ns,
 # and the grade's netlist brings it to 88%. Its column reaches 70 um further
