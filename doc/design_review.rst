@@ -302,3 +302,142 @@ listed in :doc:`testbench`.
        ``reset_first_access`` and ``clip_restart``; ``test=reset_core`` and
        ``test=reset_reg``
 
+
+Change 2 review (speed grade 114)
+---------------------------------
+
+One round on the requirements, the grade's plan (:doc:`plan`, section "Speed
+grade 114") and the released design, covering ordinary operation, limits and
+mode changes, and the budgets. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``own_out_jones`` loaded from the combinational next state misses the
+       step from the transform to the Jones pass, which ``span_control``
+       makes in its register block on record 3's ``job_done``. In the
+       ``jones_start`` cycle the register would be 0, the engine's idle
+       requests would win the ownership multiplexers, and every span's first
+       result word would be wrong.
+     - high
+     - The register is loaded with ``state == SPAN_TRANSFORM && job_done &&
+       job_record == 3`` or ``state == SPAN_JONES && !jones_done``, the
+       cycles whose next state is ``SPAN_JONES``. An assertion in the RTL
+       compares it with the state decode in every cycle.
+     - The frozen bench at 8.741 ns, every run with the assertion in;
+       sign-off's equivalence of each grade netlist with the grade's RTL
+   * - G2
+     - Making the engine's gated branch and the wrapper read registers arrive
+       together moves the second revision's 0.595 ns of skew rather than
+       removing it: either the SRAM read into the read register or the
+       engine's address and write paths into the wrappers fall short by
+       about 0.3 ns at 8.741 ns.
+     - high
+     - The tree starts from the released relation (the same tree script), and
+       the crossings are timed with the skew that it gives. The engine's
+       write words now leave registers (finding of the first screen), so
+       the address paths into the wrappers start at a register.
+     - Sign-off timing of ``ova_rx_revb_g114`` at the slow corner; the clock
+       report of both grade levels (``make clock-report``), which gives the
+       arrivals of the SRAMs, their read registers, the operand registers
+       and the engine's gated branch, each pair both ways
+   * - G3
+     - A screen on placed timing uses ideal clocks: the second revision's
+       worst path reads -0.137 ns there at 8.741 ns, within 5% of the period,
+       but -0.733 ns with its tree.
+     - medium
+     - The screen is the timing after the clock tree, with propagated clocks.
+     - ``runs/screen_g114.rst``: the first screen (-1.087 ns in the second
+       revision) called for the registered write words, and the second read
+       +0.340 and +0.379 ns
+   * - G4
+     - The front-end region is 85% full in the second revision, about 90%
+       after placement, before the repairs at 8.741 ns that the Farrow
+       linear step relies on.
+     - medium
+     - The second revision's front end reaches 70 um further south, and the
+       floorplan check holds each grade layout's front end to a placed
+       density of 85%. The per-detector copies of ``mu_delay[1]`` were not
+       needed, because the Farrow step met in the first screen.
+     - The floorplan check's per-region densities (84.3% in the second
+       revision; the 1.x placement failed the bound at 86.7%), and the Farrow
+       endpoints in ``runs/screen_g114.rst``
+   * - G5
+     - "Drop-in with other timing models" leaves out about 10% more supply
+       current, while the top's 2% IR share was measured with the 1.x
+       current.
+     - low
+     - The grade's sign-off power is handed off with its models, and the
+       integration notes ask the top to rerun its IR share with it.
+     - :doc:`integration`, section "Speed grade 114", with the power of the
+       grade's sign-off run
+
+Bench review before the speed grade
+-----------------------------------
+
+One round on the frozen bench and the trial draws (main at ``3d80256``).
+The frozen bench stays as it is, so the fixes are in the specification and
+in an added bench of the same top (:doc:`testbench`, section "Added bench
+(speed grade 114)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Four engine survivors stay open: the block shift's half flag on
+       imaginary parts and on bank 1 alone. No vector puts parts at 2**14
+       only in imaginary parts or only in bank 1, and the engine's write
+       path is what the grade retimes.
+     - medium
+     - The added bench gates a single tone bin in bank 0 and in bank 1, so
+       that a gate pass's only part at 2**14 is a positive imaginary part,
+       and another an imaginary part of -16382 with nothing at 2**14.
+     - Added bench runs ``imag_even`` and ``imag_odd``;
+       ``make xbench-mutants`` catches each of the four survivors, written
+       for either bank, on the release 1.1 RTL
+   * - H2
+     - A start that abandons a short capture 1 may or may not add 1 to
+       ``SKIPPED``. The interface was silent and the bench accepted either
+       count.
+     - medium
+     - The interface states the RTL's outcome: the span is abandoned and
+       counted in ``ABANDONED`` only, and the new sweep is neither captured
+       nor counted in ``SKIPPED``.
+     - Added bench run ``short_capture``, which reads ``SKIPPED`` and
+       ``ABANDONED`` exactly and fails on an RTL copy that also counts the
+       start as skipped
+   * - H3
+     - 142 survivors of the trial draws are argued only, and the grade adds
+       logic (the operand registers, the registered ``own_out_jones``) that
+       no draw has touched.
+     - medium
+     - Trial draws of the engine, span control, resampler and record writer
+       sets on the grade's RTL with both benches, and an outcome for every
+       survivor that release 1.1's draws did not have.
+     - ``tests/mutant/g114_*_trial_survivors.txt`` (:doc:`testbench`,
+       section "Trial mutant draws")
+   * - H4
+     - The twiddle table is written through the register port, so a host can
+       load entries above 1.0. The specification said nothing of what the
+       table may hold, and with the standard table the butterfly's
+       saturation never acts.
+     - low
+     - The interface allows any 16-bit entries and states the result. A
+       bound on each stage shows that the block shifts keep every butterfly
+       part within 16 bits for any entries, so no table reaches the
+       saturation; the bound is worked by hand.
+     - Added bench run ``twiddle``: a table of 256 entries above 1.0 and
+       taper weights up to 65535, every result word against the model
