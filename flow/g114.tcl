@@ -8,6 +8,13 @@ if {$strip_height == 0.0} {
   set utilization_band {0.49 0.52}
 }
 
+# NOTCH
+# The second revision's first grade layout ran a Metal4 wire 0.5 um inside
+# the notch's west edge, past the ADC pins, within the setback that the
+# notch obstruction leaves on the signal layers. The layers that the pins do
+# not use are obstructed from the notch's edges.
+set notch_flush_layers {Metal2 Metal4}
+
 # REGIONS
 # The second revision's front end was 85% full before placement at 9.615 ns,
 # and the grade's netlist brings it to 88%. Its column reaches 70 um further
