@@ -5,6 +5,17 @@ set_mode func
 load_tree_constraints
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
+# NOTCH
+# Layers that a revision names in notch_flush_layers are obstructed from the
+# notch's own edges for the router, inside the floorplan's setback, which
+# only the ADC pins' layer needs. Placement and the tree do not see them.
+if {[info exists notch_flush_layers]} {
+  foreach layer $notch_flush_layers {
+    odb::dbObstruction_create [block] [[[block] getTech] findLayer $layer] \
+      [um $notch_x0] [um $notch_y0] [um $die_x1] [um $die_y1]
+  }
+}
+
 # CAPACITY
 # Metal2 carries most pin access, so it keeps the largest reserve. The cuts
 # of 0.65, 0.5 and 0.15 that speed up detailed routing on emptier blocks

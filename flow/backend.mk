@@ -169,7 +169,7 @@ compare-timing: flow-timing scripts/compare_timing.py
 # The base's levels carry no revision in their names (ova_rx, ova_rx_eco1, ova_rx_g114)
 SIGNOFF_CONFIG = signoff/$(TOP)$(patsubst _base%,%,_$(ROUTE_REV))$(if $(ECO),_$(ECO)).toml
 SIGNOFF_OUT   ?= build/signoff_$(LEVEL)
-SIGNOFF_JOBS  ?= 4
+SIGNOFF_JOBS  ?= 6
 
 .PHONY: signoff signoff-layouts signoff-revision layout-checks flow-timing compare-timing \
         $(PNR_REVISIONS:%=signoff-%) $(PNR_REVISIONS:%=signoff-%-eco1)
@@ -200,9 +200,10 @@ $(PNR_REVISIONS:%=signoff-%-eco1): signoff-%-eco1:
 # ALL LEVELS
 # The 1.0 layouts of both revisions are built side by side, then ECO 1 on
 # them beside the speed grade's layouts. Then each revision signs off its
-# 1.0 level and its ECO level in turn, side by side with the other revision
-# and with the two grade levels, and make signoff fails if any level or own
-# check fails. Each sign-off run takes SIGNOFF_JOBS threads.
+# 1.0 level, its ECO level and its grade level in turn, side by side with the
+# other revision, and make signoff fails if any level or own check fails.
+# Two sign-off runs at a time: with four, the RTL check of a grade level
+# failed on register matching that it passed alone (runs/route_g114.rst).
 SIDE_BY_SIDE = LOG_DIR=build/side_by_side bash scripts/side_by_side.sh
 
 signoff-layouts:
@@ -211,7 +212,9 @@ signoff-layouts:
 	$(SIDE_BY_SIDE) "eco1_base=$(MAKE) eco1-base" "eco1_revb=$(MAKE) eco1-revb" \
 	    "g114_base=$(MAKE) route-base-g114" "g114_revb=$(MAKE) route-revb-g114"
 
+# $(1) revision: its three levels in turn, failing if any failed
+signoff_lane = $(MAKE) signoff-$(1); first=\$$?; $(MAKE) signoff-$(1)-eco1; second=\$$?; \
+    $(MAKE) signoff-$(1)-g114 && exit \$$((first + second))
+
 signoff: signoff-layouts
-	$(SIDE_BY_SIDE) "signoff_base=$(MAKE) signoff-base; first=\$$?; $(MAKE) signoff-base-eco1 && exit \$$first" \
-	    "signoff_revb=$(MAKE) signoff-revb; first=\$$?; $(MAKE) signoff-revb-eco1 && exit \$$first" \
-	    "signoff_base_g114=$(MAKE) signoff-base-g114" "signoff_revb_g114=$(MAKE) signoff-revb-g114"
+	$(SIDE_BY_SIDE) "signoff_base=$(call signoff_lane,base)" "signoff_revb=$(call signoff_lane,revb)"

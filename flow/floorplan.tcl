@@ -53,16 +53,10 @@ foreach box $keepout_boxes {
 }
 
 # The ADC capture block sits in the notch, so no layer may route there.
-# Layers that a revision names in notch_flush_layers are obstructed from the
-# notch's own edges, with no setback.
 foreach part {lower upper} {
   lassign $notch_obstruction($part) x0 y0 x1 y1
   foreach layer [set obstruction_layers_$part] {
-    if {[info exists notch_flush_layers] && $layer in $notch_flush_layers} {
-      odb::dbObstruction_create $block [$tech findLayer $layer] [um $notch_x0] [um $notch_y0] [um $x1] [um $y1]
-    } else {
-      odb::dbObstruction_create $block [$tech findLayer $layer] [um $x0] [um $y0] [um $x1] [um $y1]
-    }
+    odb::dbObstruction_create $block [$tech findLayer $layer] [um $x0] [um $y0] [um $x1] [um $y1]
   }
 }
 

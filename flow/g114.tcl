@@ -12,7 +12,7 @@ if {$strip_height == 0.0} {
 # The second revision's first grade layout ran a Metal4 wire 0.5 um inside
 # the notch's west edge, past the ADC pins, within the setback that the
 # notch obstruction leaves on the signal layers. The layers that the pins do
-# not use are obstructed from the notch's edges.
+# not use are obstructed from the notch's edges before global routing.
 set notch_flush_layers {Metal2 Metal4}
 
 # REGIONS
