@@ -232,6 +232,106 @@ did not produce the figure.
      - 0
      - 0.884, 0.887
      - ``signoff_5.rst``
+   * - grade base, first screen
+     - first grade netlist
+     - clock tree
+     - +0.191
+     - 0
+     - +0.088
+     - -
+     - -
+     - -
+     - ``screen_g114.rst``
+   * - grade revb, first screen
+     - first grade netlist
+     - clock tree
+     - -1.087
+     - -4.093
+     - +0.016
+     - -
+     - -
+     - -
+     - ``screen_g114.rst``
+   * - grade base, write words registered
+     - 49,007 cells
+     - clock tree
+     - +0.340
+     - 0
+     - +0.056
+     - -
+     - -
+     - -
+     - ``screen_g114.rst``
+   * - grade revb, write words registered
+     - 49,007 cells
+     - clock tree
+     - +0.379
+     - 0
+     - +0.012
+     - -
+     - -
+     - -
+     - ``screen_g114.rst``
+   * - grade base, first route, sign-off
+     - 49,007 cells
+     - sign-off
+     - +0.249
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 0.898
+     - ``route_g114.rst``
+   * - grade revb, first route, sign-off
+     - 49,007 cells
+     - sign-off
+     - +0.088
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 0.894
+     - ``route_g114.rst``
+   * - release run of 6f7b21f, stopped
+     - six levels
+     - own checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``route_g114.rst``
+   * - grade revb, notch obstruction in the floorplan
+     - 49,007 cells
+     - ECO stage
+     - -0.244
+     - -
+     - +0.051
+     - -
+     - -
+     - -
+     - ``route_g114.rst``
+   * - grade base, final route
+     - 49,007 cells
+     - ECO stage
+     - +0.231
+     - -
+     - +0.071
+     - -
+     - -
+     - -
+     - ``route_g114.rst``
+   * - grade revb, final route
+     - 49,007 cells
+     - ECO stage
+     - +0.117
+     - -
+     - +0.052
+     - -
+     - -
+     - -
+     - ``route_g114.rst``
 
 The CI placements differ from the first ones by ``repair_timing
 -skip_pin_swap``, without which the proof of the placed netlist against the
@@ -271,3 +371,14 @@ for the speed grade.
 The ECO 1 row is the sign-off runs of both ECO levels that ``eco1.rst``
 records; the ECO routes only the nets whose pins changed, so it has no
 global-routing overflow figure.
+
+The grade's rows (``screen_g114.rst``, ``route_g114.rst``) are at clk_core
+8.741 ns. The screens are the clock-tree stage's report, after the tree's
+repair, with propagated clocks; the first pair is the grade netlist before
+its write words were registered. The first routes' rows are full sign-off
+runs, which failed only the RTL check, on a loaded machine, and the record
+check, which had no row for the grade. The release run of ``6f7b21f``
+stopped at the second revision's grade level, on a wire in the notch. The
+final routes' rows are the flow's own figures after its ECO stage, before
+sign-off.
+
