@@ -80,6 +80,36 @@ parasitics, models and GDS. The ports, their edges and order are those of
 release 1.0, and ``make compare-pins-eco1`` holds each ECO layout's die and
 pins identical to its 1.0 layout's.
 
+Release 2.0: speed grade 114
+----------------------------
+
+The speed grade runs ``clk_core`` at 8.741 ns (114.4 MHz) with a 57.2 MS/s
+ADC, with release 1.1's function, ``CLIPPED`` included, and the same cycle
+behaviour at every port (:doc:`plan`, section "Speed grade 114"). Its levels
+are ``ova_rx_g114`` (base) and ``ova_rx_revb_g114`` (second revision).
+``make views-base-g114`` and ``make views-revb-g114`` build their views into
+``build/views_base_g114/`` and ``build/views_revb_g114/`` with the same
+files as above.
+
+Each grade level is a drop-in for its revision's 1.x block. Its die, core,
+pins and pin order are its 1.0 layout's, which sign-off's frozen check
+(ports, pins, pin order, outline against the routed 1.0 layout) and ``make
+compare-pins-g114`` hold, so the abstract's outline, pins and obstructions
+are the same and the top keeps its floorplan and pin plan. The netlist,
+parasitics, GDS, timing models and constraints are new: the SDC's period is
+8.741 ns, and the port budgets stay in nanoseconds (ADC stream 3.4 ns,
+result stream and its ready 4.8 ns, register port 18 ns), so the top keeps
+the same margins in a shorter cycle.
+
+The grade draws more supply current. Its sign-off power on the workload was
+63.03 mW in the base and 62.43 mW in the second revision, against
+56.64 mW and 56.76 mW for release 1.1, and its static drop inside the block
+0.116% and 0.105% against the block's share of 1% (each level's own
+sign-off run, ``runs/route_g114.rst``). The top's share of the IR-drop
+budget (2% from the bumps or pads to the block's TopMetal1 pins, below) was
+measured with the 1.x current, so the top must rerun its drop analysis with
+the grade's power before it takes the grade.
+
 Placement in the top
 --------------------
 

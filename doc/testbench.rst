@@ -627,7 +627,8 @@ Limits
   after a reset by one ``clk_reg`` cycle survive.
 - The case vectors hold no pass whose only large parts are imaginary, or lie
   in one bank of the engine, so four engine mutants in the block shift
-  survive. A case made by the model for them is not written yet.
+  survive this bench. The grade's added bench (below) catches each of them,
+  and the 1.x levels do not run it.
 - Mutants argued to change no output (``argued`` in the survivor files) rest
   on reasoning from the RTL, partly backed by proofs of single stages. Only
   the listed proofs were run by a tool.

@@ -36,6 +36,24 @@ ova_rx_eco1,span_cycles_over_jones,99824
 ova_rx_eco1,synth_cells,48411
 ova_rx_eco1,timed_endpoints,31564
 ova_rx_eco1,wire_length_um,3.34929e+06
+ova_rx_g114,bench_point_cycles,24
+ova_rx_g114,bench_span_cycles,148980
+ova_rx_g114,bench_span_from_ns,238576
+ova_rx_g114,bench_span_to_ns,1.5408e+06
+ova_rx_g114,cell_area_um2,896900
+ova_rx_g114,core_area_um2,4.10481e+06
+ova_rx_g114,die_area_um2,4.16798e+06
+ova_rx_g114,excepted_endpoints,714
+ova_rx_g114,exceptions,16
+ova_rx_g114,hold_slack_ns,0.071338
+ova_rx_g114,max_delays_ns,45.7194
+ova_rx_g114,period_ns,8.741
+ova_rx_g114,power_mw,63.0307
+ova_rx_g114,setup_slack_ns,0.231393
+ova_rx_g114,span_cycles_over_jones,99828
+ova_rx_g114,synth_cells,49007
+ova_rx_g114,timed_endpoints,32052
+ova_rx_g114,wire_length_um,3.32637e+06
 ova_rx_revb,bench_point_cycles,24
 ova_rx_revb,bench_span_cycles,148976
 ova_rx_revb,bench_span_from_ns,244336
@@ -73,3 +91,21 @@ ova_rx_revb_eco1,span_cycles_over_jones,99824
 ova_rx_revb_eco1,synth_cells,48411
 ova_rx_revb_eco1,timed_endpoints,31564
 ova_rx_revb_eco1,wire_length_um,3.33037e+06
+ova_rx_revb_g114,bench_point_cycles,24
+ova_rx_revb_g114,bench_span_cycles,148980
+ova_rx_revb_g114,bench_span_from_ns,238576
+ova_rx_revb_g114,bench_span_to_ns,1.5408e+06
+ova_rx_revb_g114,cell_area_um2,894436
+ova_rx_revb_g114,core_area_um2,3.95452e+06
+ova_rx_revb_g114,die_area_um2,4.01676e+06
+ova_rx_revb_g114,excepted_endpoints,714
+ova_rx_revb_g114,exceptions,16
+ova_rx_revb_g114,hold_slack_ns,0.052543
+ova_rx_revb_g114,max_delays_ns,45.7194
+ova_rx_revb_g114,period_ns,8.741
+ova_rx_revb_g114,power_mw,62.4323
+ova_rx_revb_g114,setup_slack_ns,0.117828
+ova_rx_revb_g114,span_cycles_over_jones,99828
+ova_rx_revb_g114,synth_cells,49007
+ova_rx_revb_g114,timed_endpoints,32052
+ova_rx_revb_g114,wire_length_um,3.30933e+06
