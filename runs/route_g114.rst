@@ -79,3 +79,43 @@ short (``mu_delay[1][12]`` through two ``inv_1`` repeaters on the wires to
 both detectors), and the ECO stage's repair closed it. The plan's remedy,
 a copy of ``mu_delay[1]`` for each detector, was therefore not needed at
 8.741 ns, but this step keeps the least margin of the second revision.
+
+Sign-off of the final routes
+----------------------------
+
+Each level was signed off in the working build (``signoff run ...
+--record``), the two side by side and beside the trial mutant draws and a CI
+run, at commit ``917f90f``'s flow:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ova_rx_g114 (not signed off): 29 passed; failed: rtl
+   SIGNOFF FAIL ova_rx_revb_g114 (not signed off): 29 passed; failed: rtl
+   FAIL  rtl   5 of 6 items passed, 5072 s   146 of 6655 registers' next states differ (u_phase_tracker)
+   PASS  rtl   7 of 7 items passed, 657 s    ova_rx_g114, the same layout, run alone
+   PASS  rtl   7 of 7 items passed, 650 s    ova_rx_revb_g114, the same layout, run alone
+
+==============================  ==============  ==============
+sign-off figure                 base            second rev.
+==============================  ==============  ==============
+setup, slow (ns)                +0.231          +0.118
+hold, worst (ns)                +0.071          +0.053
+scan shift setup, slow (ns)     +21.108         +19.193
+static IR drop                  0.116%          0.105%
+power on the workload (mW)      63.03           62.43
+synthesized cells               49,007          49,007
+placed cell area (mm2)          0.897           0.894
+wire (m)                        3.33            3.31
+mutants caught (all, control)   29/30, 19/20    29/30, 19/20
+workload span (cycles)          148,980         148,980
+==============================  ==============  ==============
+
+``make compare-timing`` put all twelve of the flow's worst slacks of each
+level within 1 ps of sign-off's, on the same endpoints. The worst setup
+paths are the base's Farrow quadratic step from ``mu_delay[0]`` (+0.231 ns)
+and the read of ``u_buf1`` into its register (+0.237 ns), and the second
+revision's Farrow linear step (+0.118 ns); ``paths_base_g114.rst`` and
+``paths_revb_g114.rst`` list them, generated from these runs.
+
+Not done here: the clean-checkout ``make signoff`` of all six levels, which
+would sign off both grade levels in one run each.
