@@ -113,3 +113,8 @@ xbench-vectors:
 	@mkdir -p build/xbench_vectors
 	python3 tests/extra/gen_xbench.py --out build/xbench_vectors/ova_rx_xbench_vectors.svh
 	cmp build/xbench_vectors/ova_rx_xbench_vectors.svh tests/extra/ova_rx_xbench_vectors.svh
+
+# PICTURES
+.PHONY: $(PNR_REVISIONS:%=route-picture-%-$(GRADE_NAME))
+$(PNR_REVISIONS:%=route-picture-%-$(GRADE_NAME)): route-picture-%-$(GRADE_NAME): flow/picture.tcl
+	$(call draw_layout,$(PNR_PREFIX)$*_$(GRADE_NAME)/final.def,runs/route_$*_$(GRADE_NAME).png,$@)
