@@ -117,5 +117,27 @@ and the read of ``u_buf1`` into its register (+0.237 ns), and the second
 revision's Farrow linear step (+0.118 ns); ``paths_base_g114.rst`` and
 ``paths_revb_g114.rst`` list them, generated from these runs.
 
+Clock arrivals
+--------------
+
+``make clock-report`` on each final layout (latest rising edges over the
+corners, extracted wires), the grade's answer to finding G2. The read
+registers of the second revision arrive 0.133 ns after the engine's gated
+branch on average and 0.466 ns after the SRAMs, so the tree keeps the
+released relation in direction, with less skew than the 1.x layout's
+0.595 ns between the read registers and the butterfly; every crossing was
+timed with it and met.
+
+=====================================  ==============  ==============
+arrival, mean (ns)                     base            second rev.
+=====================================  ==============  ==============
+SRAM clock pins                        1.326           1.459
+wrapper read registers                 1.652           1.925
+operand registers                      1.619           1.797
+engine, gated branch                   1.616           1.792
+read registers after the gated branch  +0.036          +0.133
+  (latest less earliest, both ways)    +0.430, -0.192  +0.273, -0.092
+=====================================  ==============  ==============
+
 Not done here: the clean-checkout ``make signoff`` of all six levels, which
 would sign off both grade levels in one run each.
