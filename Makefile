@@ -87,11 +87,11 @@ ci-eco: eco-patches-apply
 ci-grade: grade-patches-apply check-grade-bench xbench-vectors
 
 # The lock, design and bench checks of the ECO and grade levels, four at a
-# time. The grade's levels run coverage too, which is where sign-off runs
-# the added bench.
+# time. The base grade level runs coverage too, which is where sign-off runs
+# the added bench; both grade levels have the same design and bench.
 CI_BENCH_LEVELS := $(TOP)_eco1 $(TOP)_revb_eco1 $(TOP)_g114 $(TOP)_revb_g114
 CI_BENCH_JOBS   ?= 4
-ci_bench_checks  = lock,design,bench$(if $(findstring _g114,$(1)),$(comma)coverage)
+ci_bench_checks  = lock,design,bench$(if $(filter $(TOP)_g114,$(1)),$(comma)coverage)
 comma           := ,
 
 ci-benches: eco-source grade-source
