@@ -139,5 +139,13 @@ read registers after the gated branch  +0.036          +0.133
   (latest less earliest, both ways)    +0.430, -0.192  +0.273, -0.092
 =====================================  ==============  ==============
 
+The added bench through sign-off's bench and gate-level checks on each
+final layout's netlists (``make xbench-levels``):
+
+.. code-block:: text
+
+   ova_rx_g114       PASS  bench  8 of 8 items   PASS  gatesim  8 of 8 items, 339 s
+   ova_rx_revb_g114  PASS  bench  8 of 8 items   PASS  gatesim  8 of 8 items, 370 s
+
 Not done here: the clean-checkout ``make signoff`` of all six levels, which
 would sign off both grade levels in one run each.
