@@ -427,8 +427,8 @@ in an added bench of the same top (:doc:`testbench`, section "Added bench
      - Trial draws of the engine, span control, resampler and record writer
        sets on the grade's RTL with both benches, and an outcome for every
        survivor that release 1.1's draws did not have.
-     - ``tests/mutant/g114_*_trial_survivors.txt`` (:doc:`testbench`,
-       section "Trial mutant draws")
+     - Open: the draws on the grade's RTL had run 25 of 28; the survivor
+       files ``tests/mutant/g114_*_trial_survivors.txt`` are not written yet
    * - H4
      - The twiddle table is written through the register port, so a host can
        load entries above 1.0. The specification said nothing of what the
