@@ -84,7 +84,7 @@ ci-eco: eco-patches-apply
 
 # The grade in CI: its patches apply to the release 1.1 sources, its bench
 # entry is release 1.1's, and the added bench's vectors are its generator's
-ci-grade: grade-patches-apply check-grade-bench xbench-vectors
+ci-grade: grade-patches-apply check-grade-bench xbench-vectors grade-span-proof
 
 # The lock, design and bench checks of the ECO and grade levels, four at a
 # time. The base grade level runs coverage too, which is where sign-off runs

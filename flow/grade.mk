@@ -90,7 +90,7 @@ compare-pins-$(GRADE_NAME)-placed:
 XBENCH_LEVELS_DIR := build/xbench_levels
 XBENCH_JOBS       ?= 4
 
-.PHONY: xbench-levels xbench-mutants xbench-vectors $(PNR_REVISIONS:%=xbench-level-%)
+.PHONY: xbench-levels xbench-mutants xbench-mutants-g114 xbench-vectors $(PNR_REVISIONS:%=xbench-level-%)
 
 $(PNR_REVISIONS:%=xbench-level-%): xbench-level-%: $(GRADE_DESIGN)
 	python3 scripts/extra_bench_level.py --design $(GRADE_DESIGN) \
@@ -107,6 +107,44 @@ xbench-levels: $(PNR_REVISIONS:%=xbench-level-%)
 # deliberate bugs there
 xbench-mutants: eco-source
 	bash tests/extra/check_mutants.sh
+
+# The grade's own deliberate bugs, on a copy of the grade's sources
+xbench-mutants-g114: grade-source
+	SOURCE=$(GRADE_DIR) CONFIG=signoff/$(TOP)_g114.toml WORK=build/xbench/mutants_g114 \
+	    bash tests/extra/check_mutants.sh tests/extra/mutants_g114/*.patch
+
+# PROOFS OF THE GRADE'S SPAN CONTROL SURVIVORS
+# Each patch is a trial survivor of the grade's own logic, and the task is
+# its miter's comparison (tests/mutant/g114_span.sby)
+GRADE_PROOFS := g114_span_job_record_wraps:job_record g114_span_own_jones_no_reset:own_reset
+
+.PHONY: grade-span-proof
+grade-span-proof: grade-source
+	for proof in $(GRADE_PROOFS); do \
+	    bash tests/mutant/prove_g114_span.sh tests/mutant/$${proof%%:*}.patch $${proof##*:} build/proof_g114 || exit 1; \
+	done
+
+# TRIAL MUTANT DRAWS ON THE GRADE
+# As trial-mutants, on a copy of the grade's sources with both benches. Each
+# set's file is tests/mutant/g114_SET_trial_survivors.txt, and a survivor
+# that release 1.1's files list keeps its outcome there. About two hours on
+# 8 cores.
+GRADE_TRIAL_SETS ?= fft span farrow writer
+GRADE_TRIAL_DIR  ?= build/trial/g114/now
+GRADE_TRIAL_JOBS ?= 2
+
+.PHONY: trial-mutants-g114
+trial-mutants-g114: grade-source
+	rm -rf $(GRADE_TRIAL_DIR)
+	python3 scripts/trial_mutants.py source --level g114 --work $(GRADE_TRIAL_DIR)
+	for set in $(GRADE_TRIAL_SETS); do for seed in 1 2 3 4 5 6 7; do echo $$set $$seed; done; done | \
+	    xargs -P $(GRADE_TRIAL_JOBS) -L 1 sh -c 'python3 scripts/trial_mutants.py draw $$0 $$1 --level g114 --jobs 2 --work $(GRADE_TRIAL_DIR)'
+	for set in $(GRADE_TRIAL_SETS); do \
+	    file=tests/mutant/g114_$${set}_trial_survivors.txt; \
+	    python3 scripts/trial_mutants.py table $$set --level g114 --work $(GRADE_TRIAL_DIR) \
+	        $$(test -f $$file && echo --before $$file) > $(GRADE_TRIAL_DIR)/$$set.txt || exit 1; \
+	    cp $(GRADE_TRIAL_DIR)/$$set.txt $$file; \
+	done
 
 # The committed vectors are the generator's
 xbench-vectors:

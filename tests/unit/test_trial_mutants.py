@@ -64,5 +64,49 @@ class TrialMutantsTest(unittest.TestCase):
         self.assertIn("no reason", result.stderr)
 
 
+class GradeTableTest(unittest.TestCase):
+    # A release 1.1 survivor drawn again on the grade, at another line
+    AGAIN = ('0,all,survived,,"../../x/src/rtl/ova_rx.sv:999: scan_en stuck at 0 at pin scan_en '
+             'of u_jones_unit"\n')
+    NEW = '1,control,survived,,"../../x/src/rtl/span_control.sv:171: u_span_control.own_out_jones is never reset"\n'
+    OWN = '2,all,survived,,"../../x/src/rtl/span_control.sv:188: own_out_jones stuck at 1"\n'
+
+    def run_table(self, digests=("a",) * 7, outcomes=None):
+        rows = self.AGAIN + self.NEW + self.OWN
+        outcomes = outcomes or ("change,outcome,reason\n"
+                                "g114 rtl/span_control.sv:188: own_out_jones stuck at 1,caught,by an assertion\n")
+        with tempfile.TemporaryDirectory() as folder:
+            folder = Path(folder)
+            for seed, digest in zip(range(1, 8), digests):
+                draw = folder / f"span_s{seed}"
+                (draw / "mutants").mkdir(parents=True)
+                (draw / "mutants" / "mutants.csv").write_text(HEADER + rows)
+                (draw / "trial.toml").write_text('[[extra_bench]]\ntop = "x"\n')
+                (draw / "bench.sha").write_text(digest)
+            (folder / "outcomes.csv").write_text(outcomes)
+            return subprocess.run([sys.executable, str(SCRIPT), "table", "span", "--level", "g114",
+                                   "--work", str(folder), "--outcomes", str(folder / "outcomes.csv")],
+                                  capture_output=True, text=True, cwd=ROOT)
+
+    def test_marks(self):
+        result = self.run_table()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        lines = result.stdout.splitlines()
+        self.assertIn("with its benches", result.stdout)
+        again = [line for line in lines if line.endswith("scan_en stuck at 0 at pin scan_en of u_jones_unit")]
+        self.assertEqual(len(again), 1)
+        self.assertIn("(release 1.1) | 1,2,3,4,5,6,7 | rtl/ova_rx.sv:999:", again[0])
+        self.assertIn("open: survives | 1,2,3,4,5,6,7 | rtl/span_control.sv:171: "
+                      "u_span_control.own_out_jones is never reset", lines)
+        self.assertIn("caught: by an assertion | 1,2,3,4,5,6,7 | rtl/span_control.sv:188: own_out_jones stuck at 1",
+                      lines)
+        self.assertEqual(lines[-1], "# 2 new, 1 of release 1.1's")
+
+    def test_draws_on_other_benches_fail(self):
+        result = self.run_table(digests=("a",) * 6 + ("b",))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("different benches", result.stderr)
+
+
 if __name__ == "__main__":
     unittest.main()
