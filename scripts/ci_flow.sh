@@ -47,15 +47,22 @@ side_by_side() {
 part synth side_by_side "release=$make ${make_words[*]} synth" "grade=$make ${make_words[*]} grade-synth"
 part place side_by_side "base=$make ${make_words[*]} place-base" "revb=$make ${make_words[*]} place-revb" \
     "base_g114=$make ${make_words[*]} place-base-g114" "revb_g114=$make ${make_words[*]} place-revb-g114"
-part equiv_base "$make" "${make_words[@]}" equiv NETLIST="${prefix}base/6_detail_place.v" EQ_DIR=build/eq_place_base
-part signoff_early_base signoff_early signoff/ova_rx.toml "${prefix}base/6_detail_place.def" build/signoff_early_base
-part signoff_early_revb signoff_early signoff/ova_rx_revb.toml "${prefix}revb/6_detail_place.def" build/signoff_early_revb
-part signoff_early_base_g114 signoff_early signoff/ova_rx_g114.toml "${prefix}base_g114/6_detail_place.def" build/signoff_early_base_g114
-part signoff_early_revb_g114 signoff_early signoff/ova_rx_revb_g114.toml "${prefix}revb_g114/6_detail_place.def" build/signoff_early_revb_g114
-part check_floorplan "$make" "${make_words[@]}" check-floorplan check-floorplan-base-g114 check-floorplan-revb-g114
-part compare_pins "$make" "${make_words[@]}" compare-pins
-part compare_pins_g114 "$make" "${make_words[@]}" compare-pins-g114-placed
-part flow_checks "$make" "${make_words[@]}" test-flow-checks
+# The equivalence check and the four early sign-offs are independent, so
+# they run side by side, the sign-offs on fewer threads each
+export -f signoff_early
+export logs
+early=$(( threads > 3 ? 3 : threads ))
+part equiv_early side_by_side \
+    "equiv_base=$make ${make_words[*]} equiv NETLIST=${prefix}base/6_detail_place.v EQ_DIR=build/eq_place_base" \
+    "early_base=threads=$early signoff_early signoff/ova_rx.toml ${prefix}base/6_detail_place.def build/signoff_early_base" \
+    "early_revb=threads=$early signoff_early signoff/ova_rx_revb.toml ${prefix}revb/6_detail_place.def build/signoff_early_revb" \
+    "early_base_g114=threads=$early signoff_early signoff/ova_rx_g114.toml ${prefix}base_g114/6_detail_place.def build/signoff_early_base_g114" \
+    "early_revb_g114=threads=$early signoff_early signoff/ova_rx_revb_g114.toml ${prefix}revb_g114/6_detail_place.def build/signoff_early_revb_g114"
+part layout_checks side_by_side \
+    "check_floorplan=$make ${make_words[*]} check-floorplan check-floorplan-base-g114 check-floorplan-revb-g114" \
+    "compare_pins=$make ${make_words[*]} compare-pins" \
+    "compare_pins_g114=$make ${make_words[*]} compare-pins-g114-placed" \
+    "flow_checks=$make ${make_words[*]} test-flow-checks"
 
 # SUMMARY
 echo
