@@ -427,8 +427,12 @@ in an added bench of the same top (:doc:`testbench`, section "Added bench
      - Trial draws of the engine, span control, resampler and record writer
        sets on the grade's RTL with both benches, and an outcome for every
        survivor that release 1.1's draws did not have.
-     - Open: the draws on the grade's RTL had run 25 of 28; the survivor
-       files ``tests/mutant/g114_*_trial_survivors.txt`` are not written yet
+     - Closed: 28 draws on the grade's RTL with both benches
+       (``tests/mutant/g114_*_trial_survivors.txt``, :doc:`testbench`,
+       "Trial draws on the speed grade"). Six new survivors, all in span
+       control: two caught by the RTL assertion on ``own_out_jones``, two
+       partly proved by ``make grade-span-proof``, two argued as release
+       1.1's extra record-3 job
    * - H4
      - The twiddle table is written through the register port, so a host can
        load entries above 1.0. The specification said nothing of what the

@@ -454,6 +454,64 @@ whether such a start is skipped. ``make word-proof`` and ``make
 mutant-proof`` run the proofs that back some of the argued input-stage
 outcomes; the other arguments are not machine-checked.
 
+
+Trial draws on the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade adds logic that release 1.1's draws never reached, so the four
+unit sets are drawn again on the grade's RTL (``make trial-mutants-g114``,
+about five hours at two draws of two jobs), seven seeds each, with the
+frozen bench and the added bench together. Each set's file is
+``tests/mutant/g114_SET_trial_survivors.txt``. A survivor that release 1.1's
+files list keeps its outcome there, marked ``(release 1.1)``, unless the
+grade's draws catch it or ``outcomes.csv`` has a row of the grade's own for
+it, marked ``(g114)``. The draws ran on the grade's RTL, configuration and
+benches as they stand at ``370a729`` (the draws' bench digests match):
+
+================  =========  ======  ======  ======  ====  ===
+set               survivors  caught  argued  proved  open  new
+================  =========  ======  ======  ======  ====  ===
+engine            51         11      38      1       1     0
+span control      55         27      28      0       0     6
+resampler         25         7       18      0       0     0
+record writer     33         9       24      0       0     0
+================  =========  ======  ======  ======  ====  ===
+
+In the engine set the added bench catches the four block-shift survivors
+that release 1.1 left open, and the open one is release 1.1's longer last
+pass. The operand registers and the registered write words left no
+survivor of their own. The six new ones are all in span control's grade
+logic:
+
+============================================  ===================================================
+survivor                                      outcome
+============================================  ===================================================
+``own_out_jones`` held one cycle past the     caught by the RTL assertion on ``own_out_jones`` in
+Jones unit's done (two draws)                 every run of the added bench
+                                              (``tests/extra/mutants_g114/``, ``make
+                                              xbench-mutants-g114``). Sign-off draws on the
+                                              synthesized netlist, which holds no assertion
+``own_out_jones`` without its reset           span control's outputs equal the unmutated ones
+                                              once the reset has been low at an edge (model
+                                              checking, ``make grade-span-proof``); the rest is
+                                              argued
+``job_record`` stepping on to 0 as the        ``job_record`` equal in every cycle with
+Jones pass starts                             ``job_start`` and every other output equal (model
+                                              checking); that the engine reads it only then is
+                                              argued
+record 3's job started again as the Jones     argued as for release 1.1's two survivors of the
+pass starts (two draws)                       same job: it ends in 24,945 cycles, inside the
+                                              Jones pass of 49,152, while its writes to set B and
+                                              the responses are dropped
+============================================  ===================================================
+
+``make grade-span-proof`` runs ``tests/mutant/prove_g114_span.sh``, which
+puts the grade's ``span_control`` beside a patched copy in a miter
+(``g114_span_miter.sv``) and proves it unbounded with ``abc pdr``. It was
+seen to fail (a counterexample at step 8 or 9) on the held ``own_out_jones``
+and the restarted job, and on ``job_record`` stepping on when compared
+without the ``job_start`` mask.
+
 Added bench (speed grade 114)
 -----------------------------
 
@@ -561,6 +619,11 @@ patch                      bug                                             caugh
 
 The trial draws name the flag faults without a bank, so each is written for
 either bank.
+
+``mutants_g114/`` holds the grade's own: ``own_out_jones`` held one cycle
+past the Jones unit's done, which the RTL assertion on ``own_out_jones``
+stops in all four runs. ``make xbench-mutants-g114`` runs it on a copy of
+the grade's sources (``SOURCE=build/g114``).
 
 Running
 ~~~~~~~

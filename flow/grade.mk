@@ -127,8 +127,8 @@ grade-span-proof: grade-source
 # TRIAL MUTANT DRAWS ON THE GRADE
 # As trial-mutants, on a copy of the grade's sources with both benches. Each
 # set's file is tests/mutant/g114_SET_trial_survivors.txt, and a survivor
-# that release 1.1's files list keeps its outcome there. About two hours on
-# 8 cores.
+# that release 1.1's files list keeps its outcome there. About five hours
+# at two draws of two jobs each.
 GRADE_TRIAL_SETS ?= fft span farrow writer
 GRADE_TRIAL_DIR  ?= build/trial/g114/now
 GRADE_TRIAL_JOBS ?= 2
