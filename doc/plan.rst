@@ -553,6 +553,11 @@ total, against the bound of 140,672                         128,448
 
 Spans never overlap, so every span meets the bound whatever its sweep lengths.
 
+The table is worked at the default of four lanes. The top builds the Jones
+unit with two (24 cycles a point), so its bound is 161,152 cycles, and the
+workload's span takes 148,976 cycles in release 1.1 and 148,980 at the
+speed grade (the bench's ``span_cycles``).
+
 Speed grade 114 (release 2.0)
 -----------------------------
 

@@ -540,8 +540,8 @@ Detector sets change a third of the way between two sweeps, far from the
 samples of either sweep's points.
 
 A run is one or more segments. For each segment the bench sets ``RUN``,
-sends its pieces and stops the stream. When the segment must give a span,
-it waits for the 8,192 words (400,000 cycles at most). It then clears
+sends its pieces and stops the stream. When the segment must give spans,
+it waits for their 8,192 words each (400,000 cycles at most). It then clears
 ``RUN`` and reads ``STATUS`` (``IDLE`` 1, no ``ACCESS_ERR``), ``SKIPPED``,
 ``ABANDONED``, ``SPANS``, ``OVERRUNS`` and ``DROPPED``, which must equal the
 model's counts exactly. A result word outside a span that the model expects
@@ -567,11 +567,28 @@ run                 checks
 ``twiddle``         a twiddle table of 256 entries above 1.0 in magnitude (random angles,
                     some parts at -32768) and taper weights from 65535 down to 40800, every
                     entry read back as written, then one span
+``back_to_back``    two spans at ``k0`` = 120 (1.7 points a word) with the stream running
+                    throughout. The second state-0 sweep starts 2 to 21 cycles after the
+                    first span's last result word and the state-1 sweep follows at once,
+                    so the second span's transforms start about 5,000 cycles after the
+                    first span ends. Every word of both spans, then ``SPANS`` 2 and no
+                    other count
 ==================  ========================================================================
 
 The taper weight of the ``imag`` runs (44860) is chosen by the generator so
 that record 1's gated bin falls in -16383 to -16380. Taper entries past
 ``TAPER_LEN`` hold a pattern far from the weight, so a read of one shows.
+
+In ``back_to_back`` the bench sends plain words while a span runs, until its
+last result word has been accepted, and then on to phase 0 of the ten-word
+pattern. The span ends in the cycle in which that word is accepted, and a
+first word reaches span control only 11 words later, once its phase is
+known, so no further margin is taken. The alignment gives the next sweep
+the same words whatever the span's length. The generator runs the model
+with the shortest wait (20 words) and the longest (the span bound at two
+Jones lanes, 161,152 cycles, and nine words) and fails unless both give
+the same sweeps and counts. A span that does not end within the bound
+fails the run.
 
 Vectors
 ~~~~~~~
@@ -622,8 +639,20 @@ either bank.
 
 ``mutants_g114/`` holds the grade's own: ``own_out_jones`` held one cycle
 past the Jones unit's done, which the RTL assertion on ``own_out_jones``
-stops in all four runs. ``make xbench-mutants-g114`` runs it on a copy of
+stops in all five runs. ``make xbench-mutants-g114`` runs it on a copy of
 the grade's sources (``SOURCE=build/g114``).
+
+``back_to_back`` was written for the grade's survivors that start record
+3's job again as the Jones pass starts (``tests/mutant/``
+``g114_span_jones_job_start.patch``), and it does not catch them. The extra
+job takes 24,945 cycles and the Jones pass 49,152 at the top's two lanes,
+so the job ends some 24,000 cycles before the span's last result word, and
+the next pair needs at least 4,096 cycles of capture. Its writes to set B
+fall in the Jones unit's ownership and set A is written before it is read,
+so no port shows the bug. In a trial run on a copy of the grade's sources
+with ``JONES_LANES`` set to 8 (a Jones pass of 18,432 cycles), which is not
+scripted, the job was still running when the second span's transforms
+started, and ``back_to_back`` failed on 8,189 of that span's words.
 
 Running
 ~~~~~~~
@@ -634,7 +663,8 @@ The bench runs from the project root as an ``[[extra_bench]]`` entry::
     top = "ova_rx_xbench"
     files = ["tests/extra/ova_rx_xbench.sv"]
     inc = ["tests/extra"]
-    plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle"]
+    plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle",
+                "+test=back_to_back"]
     timescale = "1ns/1ps"
 
 Sign-off runs an added bench only in its coverage and mutation checks, not
@@ -642,9 +672,10 @@ in its bench and gate-level checks. ``make xbench-levels`` therefore also
 runs it as the design's bench of a copy of each grade level's configuration
 (``scripts/extra_bench_level.py``), through sign-off's bench and gate-level
 checks on that level's synthesized and routed netlists, and
-``make xbench-mutants`` runs ``tests/extra/check_mutants.sh``. The four runs
-take about 4.5 s together at 9.615 ns and 4.2 s at 8.741 ns, and the bench
-reads no file at run time.
+``make xbench-mutants`` runs ``tests/extra/check_mutants.sh``. The first four
+runs take about 4.5 s together at 9.615 ns and 4.2 s at 8.741 ns, and
+``back_to_back`` 1.3 s and 1.9 s (each in ``check_mutants.sh``'s unpatched
+copy). The bench reads no file at run time.
 
 Limits
 ~~~~~~

@@ -33,6 +33,8 @@ LEAD_WORDS = 40
 FILL_WORDS = 30
 TAIL_WORDS = 40
 SHORT_WORDS = 1500
+SPAN_BOUND = 112000 + 2048 * 24        # span time bound at two Jones lanes, the fewest allowed
+WAIT_WORDS = 20                        # beyond the Hilbert and Farrow reach of a first word
 
 SPAN_WORDS = 4 * RECORD_POINTS
 HALF, QUARTER = 1 << 14, 1 << 13
@@ -61,22 +63,46 @@ class Stream:
         self.sets.append((x, y))
         return len(self.sets) - 1
 
-    def segment(self, span_expected):
-        self.segments.append({"pieces": [], "span": span_expected})
+    def segment(self, spans_expected):
+        self.segments.append({"pieces": [], "spans": int(spans_expected)})
 
     def piece(self, words, detectors, user=0, last=False):
-        self.segments[-1]["pieces"].append((words, detectors, user, int(last)))
+        self.segments[-1]["pieces"].append([words, detectors, user, int(last), 0, 0])
+
+    def wait(self, detectors, align):
+        """Plain words until the span's last result word, then up to phase align.
+
+        The receiver sets the length. It is at least WAIT_WORDS and at most
+        the words of the span bound and nine more to reach the phase, and
+        set_waits() gives every wait its shortest or longest length.
+        """
+        limit = SPAN_BOUND // WORD_GAP + 1
+        self.segments[-1]["pieces"].append([WAIT_WORDS, detectors, 0, 0, limit, align])
+
+    def set_waits(self, longest):
+        number = 0
+        for segment in self.segments:
+            for piece in segment["pieces"]:
+                limit, align = piece[4:]
+                if limit:
+                    low = WAIT_WORDS + (align - number - WAIT_WORDS) % PATTERN_WORDS
+                    high = limit + PATTERN_WORDS - 1
+                    high -= (number + high - align) % PATTERN_WORDS
+                    piece[0] = high if longest else low
+                number += piece[0]
 
     def sweep(self, words, detectors, state, last=True):
         self.piece(words, detectors, 1 | (state << 1), last)
 
     def words(self):
-        """(gap, tdata, tuser, tlast) of every word, and the segment of each."""
+        """(gap, tdata, tuser, tlast) of every word, and the segment and piece of each."""
         lines, segment_of = [], []
         number = 0
+        piece = -1
         for s, segment in enumerate(self.segments):
             first = True
-            for words, detectors, user, last in segment["pieces"]:
+            for words, detectors, user, last, _, _ in segment["pieces"]:
+                piece += 1
                 x, y = self.sets[detectors]
                 for i in range(words):
                     phase = number % PATTERN_WORDS
@@ -85,7 +111,7 @@ class Stream:
                     gap = STOP_GAP if first and s > 0 else WORD_GAP
                     lines.append((gap, tdata, user if i == 0 else 0,
                                   last if i == words - 1 else 0))
-                    segment_of.append(s)
+                    segment_of.append((s, piece))
                     number += 1
                     first = False
         return lines, segment_of
@@ -294,7 +320,7 @@ def build_imag_stream(run, k0, amplitudes, phases):
     state0 = stream.detector_set(tone(amplitudes[0], phases[0]), tone(amplitudes[1], phases[1]))
     state1 = stream.detector_set(tone(amplitudes[2], phases[2]), tone(amplitudes[3], phases[3]))
     words = sweep_words(k0, RECORD_POINTS)
-    stream.segment(span_expected=True)
+    stream.segment(spans_expected=True)
     stream.piece(LEAD_WORDS, state0)
     stream.sweep(words, state0, 0)
     stream.piece(FILL_WORDS // 3, state0)
@@ -313,7 +339,7 @@ def short_capture_run():
     full = sweep_words(k0, RECORD_POINTS)
 
     # the state-0 first word that ends the short sweep must open nothing
-    stream.segment(span_expected=False)
+    stream.segment(spans_expected=False)
     stream.piece(LEAD_WORDS, quiet)
     stream.sweep(full, quiet, 0)
     stream.piece(FILL_WORDS, quiet)
@@ -324,7 +350,7 @@ def short_capture_run():
     stream.piece(TAIL_WORDS, busy)
 
     # a state-1 first word ends it, and the next pair is a span
-    stream.segment(span_expected=True)
+    stream.segment(spans_expected=True)
     stream.piece(LEAD_WORDS, quiet)
     stream.sweep(full, quiet, 0)
     stream.piece(FILL_WORDS, busy)
@@ -366,13 +392,41 @@ def twiddle_run():
     state0 = stream.detector_set(tone(7000, 0.4), tone(5200, 2.5))
     state1 = stream.detector_set(tone(6100, -1.2), tone(7800, 0.9))
     words = sweep_words(k0, RECORD_POINTS)
-    stream.segment(span_expected=True)
+    stream.segment(spans_expected=True)
     stream.piece(LEAD_WORDS, state0)
     stream.sweep(words, state0, 0)
     stream.piece(FILL_WORDS // 3, state0)
     stream.piece(FILL_WORDS - FILL_WORDS // 3, state1)
     stream.sweep(words, state1, 1)
     stream.piece(TAIL_WORDS, state1)
+    return run
+
+
+def back_to_back_run():
+    """Two spans, the second pair sent as soon as the first span's last word is taken.
+
+    At k0 = 120 a sweep gives 1.7 points a word, so the second pair is
+    captured and its transforms start some 5,000 cycles after the first
+    span ends. The stream runs on through both spans.
+    """
+    k0 = 120
+    run = Run("back_to_back", k0 * 32, 100, 48, 12, taper_table(12), twiddle_table())
+    stream = run.stream
+    first_0 = stream.detector_set(tone(5500, 0.2), tone(4200, 1.7))
+    first_1 = stream.detector_set(tone(6800, -0.9), tone(3600, 2.6))
+    second_0 = stream.detector_set(tone(4700, -2.1), tone(6300, 0.5))
+    second_1 = stream.detector_set(tone(5900, 1.3), tone(4400, -1.6))
+    words = sweep_words(k0, RECORD_POINTS)
+    stream.segment(spans_expected=2)
+    stream.piece(LEAD_WORDS, first_0)
+    stream.sweep(words, first_0, 0)
+    stream.piece(FILL_WORDS // 3, first_0)
+    stream.piece(FILL_WORDS - FILL_WORDS // 3, first_1)
+    stream.sweep(words, first_1, 1)
+    stream.wait(first_1, 0)
+    stream.sweep(words, second_0, 0)
+    stream.sweep(words, second_1, 1)
+    stream.wait(second_1, 0)
     return run
 
 
@@ -383,39 +437,74 @@ def front_end(run, check_lag=HILBERT_REACH):
     front = FrontEnd(run.config.grid_step, run.config.grid_start, check_lag)
     events, dropped = front.run(lines)
     assert dropped == 0
-    segments = [segment_of[front.accepted[w].line] for w in front.event_words]
-    return sweeps_from_events(events), events, segments, front
+    places = [segment_of[front.accepted[w].line] for w in front.event_words]
+    return sweeps_from_events(events), events, places, front
 
 
 def sweep_signature(sweep):
     return (sweep.state, sweep.ready, sweep.complete, sweep.count, tuple(sweep.points))
 
 
+def sequence(run):
+    """Sweeps, the first sweep of every span and the counters after each segment.
+
+    A span that reaches the transforms is finished at once, which holds
+    because the bench sends no first word until its last result word has
+    been accepted: either the segment ends, or a wait piece lies between the
+    span's last sweep and the next first word.
+    """
+    sweeps, events, places, front = front_end(run)
+    waits = set()
+    piece = 0
+    for segment in run.stream.segments:
+        for words, _, _, _, limit, _ in segment["pieces"]:
+            if limit:
+                waits.add(piece)
+            piece += 1
+
+    control = SpanControl(run=True)
+    firsts, counters = [], []
+    for number, segment in enumerate(run.stream.segments):
+        opened, busy_piece = [], None
+        for event, (at, piece) in zip(events, places):
+            if at != number:
+                continue
+            if event[0] == "start" and busy_piece is not None:
+                assert any(busy_piece < wait < piece for wait in waits), (run.name, piece)
+            control.event(event)
+            if control.step == "busy":
+                opened.append(control.spans[-1][0])
+                control.finish()
+                busy_piece = piece
+        assert len(opened) == segment["spans"] and control.step == "waiting", (run.name, number)
+        firsts += opened
+        overruns = sum(1 for event, (at, _) in zip(events, places)
+                       if at <= number and event[0] == "overrun")
+        counters.append((control.skipped, control.abandoned, control.completed, overruns))
+    return sweeps, firsts, counters, front
+
+
 def expect_run(run):
-    sweeps, events, segments, front = front_end(run)
+    run.stream.set_waits(longest=False)
+    sweeps, firsts, run.counters, front = sequence(run)
     other = front_end(run, 0)[0]
     assert [sweep_signature(s) for s in sweeps] == [sweep_signature(s) for s in other], run.name
     assert not [word for word in front.accepted
                 if word.first and word.since_restart < 20], run.name
 
-    control = SpanControl(run=True)
-    for number, segment in enumerate(run.stream.segments):
-        spans_before = len(control.spans)
-        for event, at in zip(events, segments):
-            if at == number:
-                control.event(event)
-        opened = [first for first, completed in control.spans[spans_before:] if completed]
-        if segment["span"]:
-            assert len(opened) == 1 and control.step == "busy", (run.name, number)
-            first = opened[0]
-            words, exponents = pair_result(sweeps[first], sweeps[first + 1], run.config)
-            run.spans.append((words, exponents, sweeps[first], sweeps[first + 1]))
-            control.finish()
-        else:
-            assert not opened and control.step == "waiting", (run.name, number)
-        overruns = sum(1 for event, at in zip(events, segments)
-                       if at <= number and event[0] == "overrun")
-        run.counters.append((control.skipped, control.abandoned, control.completed, overruns))
+    # The longest waits must give the same sweeps and counts as the shortest.
+    if any(piece[4] for segment in run.stream.segments for piece in segment["pieces"]):
+        run.stream.set_waits(longest=True)
+        longest = sequence(run)
+        assert [sweep_signature(s) for s in longest[0]] == [sweep_signature(s) for s in sweeps]
+        assert longest[1:3] == (firsts, run.counters), run.name
+        run.notes.append("longest waits: %d words, same sweeps and counts"
+                         % len(longest[3].accepted))
+        run.stream.set_waits(longest=False)
+
+    for first in firsts:
+        words, exponents = pair_result(sweeps[first], sweeps[first + 1], run.config)
+        run.spans.append((words, exponents, sweeps[first], sweeps[first + 1]))
     run.notes.append("sweeps %s" % [(s.state, s.ready, s.count) for s in sweeps])
     run.notes.append("counters after each segment (SKIPPED, ABANDONED, SPANS, OVERRUNS) %s"
                      % run.counters)
@@ -476,14 +565,15 @@ def write_vectors(runs, path):
         run.segment_first = len(segments)
         for number, segment in enumerate(run.stream.segments):
             first = len(pieces)
-            for words, detectors, user, last in segment["pieces"]:
-                pieces.append((words, detectors + offset, user, last))
+            for words, detectors, user, last, limit, align in segment["pieces"]:
+                pieces.append((words, detectors + offset, user, last, limit, align))
             span = -1
-            if segment["span"]:
+            if segment["spans"]:
                 span = len(spans)
-                spans.append(run.spans[len([s for s in run.stream.segments[:number]
-                                            if s["span"]])])
-            segments.append((first, len(pieces) - first, span) + run.counters[number])
+                done = sum(s["spans"] for s in run.stream.segments[:number])
+                spans += run.spans[done:done + segment["spans"]]
+            segments.append((first, len(pieces) - first, span, segment["spans"])
+                            + run.counters[number])
 
     lines = ["// generated by %s, do not edit" % COMMAND, ""]
     lines += ["  // RUNS"]
@@ -508,15 +598,17 @@ def write_vectors(runs, path):
     lines += sv_array("DETECTOR_X", 14, [v & 0x3FFF for x, _ in sets for v in x], per_line=10)
     lines += sv_array("DETECTOR_Y", 14, [v & 0x3FFF for _, y in sets for v in y], per_line=10)
     lines += [""]
-    lines += ["  // PIECES: WORDS, DETECTOR SET, TUSER OF THE FIRST WORD, TLAST OF THE LAST"]
+    lines += ["  // PIECES: WORDS, DETECTOR SET, TUSER OF THE FIRST WORD, TLAST OF THE LAST,"]
+    lines += ["  // WORDS TO WAIT FOR THE SPAN'S END (0 NONE) AND THE PHASE OF THE NEXT WORD"]
     lines += ["  localparam int PIECES = %d;" % len(pieces)]
-    for field, index in (("WORDS", 0), ("SET", 1), ("USER", 2), ("LAST", 3)):
+    for field, index in (("WORDS", 0), ("SET", 1), ("USER", 2), ("LAST", 3), ("WAIT", 4),
+                         ("ALIGN", 5)):
         lines += sv_ints("PIECE_%s" % field, [p[index] for p in pieces])
     lines += [""]
-    lines += ["  // SEGMENTS: PIECES, SPAN OR -1, COUNTERS AFTER IT"]
+    lines += ["  // SEGMENTS: PIECES, FIRST SPAN OR -1, SPANS, COUNTERS AFTER IT"]
     lines += ["  localparam int SEGMENTS = %d;" % len(segments)]
-    for field, index in (("FIRST", 0), ("PIECES", 1), ("SPAN", 2), ("SKIPPED", 3),
-                         ("ABANDONED", 4), ("SPANS", 5), ("OVERRUNS", 6)):
+    for field, index in (("FIRST", 0), ("PIECES", 1), ("SPAN", 2), ("SPAN_COUNT", 3),
+                         ("SKIPPED", 4), ("ABANDONED", 5), ("SPANS", 6), ("OVERRUNS", 7)):
         lines += sv_ints("SEGMENT_%s" % field, [s[index] for s in segments])
     lines += [""]
     lines += ["  // RESULT WORDS OF EACH SPAN: TLAST, TUSER, TDATA"]
@@ -539,7 +631,8 @@ def main():
     runs = [imag_run("imag_even", 300, (7000, 6000, 7000, 7000), imag_mutants_0),
             imag_run("imag_odd", 333, (7000, 6000, 7000, 7000), imag_mutants_1),
             short_capture_run(),
-            twiddle_run()]
+            twiddle_run(),
+            back_to_back_run()]
     for run in runs:
         expect_run(run)
         for words, exponents, sweep_0, sweep_1 in run.spans:

@@ -121,9 +121,10 @@ module ova_rx_xbench;
   endfunction
 
   // RESULT STREAM
-  // Every accepted word is compared with the span that the running segment
+  // Every accepted word is compared with the spans that the running segment
   // expects; a word while none is expected fails.
   int          expected_span;
+  int          expected_words;
   int          words_seen;
   int          misses;
   bit          last_valid;
@@ -141,7 +142,7 @@ module ova_rx_xbench;
       if (expected_span < 0) begin
         misses++;
         if (misses <= MISS_PRINTS) error($sformatf("result word %017h with no span expected", got));
-      end else if (words_seen >= SPAN_WORDS) begin
+      end else if (words_seen >= expected_words) begin
         misses++;
         if (misses <= MISS_PRINTS) error($sformatf("result word %017h after the span's last word", got));
       end else begin
@@ -150,7 +151,8 @@ module ova_rx_xbench;
           misses++;
           if (misses <= MISS_PRINTS)
             error($sformatf("span %0d word %0d (point %0d, word %0d) is %017h, expected %017h",
-                            expected_span, words_seen, words_seen / 4, words_seen % 4, got, want));
+                            expected_span + words_seen / SPAN_WORDS, words_seen % SPAN_WORDS,
+                            words_seen % SPAN_WORDS / 4, words_seen % 4, got, want));
         end
       end
       words_seen++;
@@ -222,20 +224,49 @@ module ova_rx_xbench;
 
   // Words come every second cycle and number from the first word of the run,
   // which sets their place in the ten-word patterns.
+  task automatic drive_word(input int set, input int user, input bit last, inout int number);
+    int phase;
+    phase = number % 10;
+    core_edge();
+    s_adc_tvalid = 1'b1;
+    s_adc_tdata  = {2'b00, DETECTOR_Y[set * 10 + phase], 2'b00, DETECTOR_X[set * 10 + phase],
+                    2'b00, AUX_PATTERN[phase]};
+    s_adc_tuser  = 2'(user);
+    s_adc_tlast  = last;
+    core_edge();
+    idle_inputs();
+    number++;
+  endtask
+
+  int spans_waited;
+
   task automatic drive_piece(input int piece, inout int number);
-    int set, phase;
+    int set, driven;
     set = PIECE_SET[piece];
-    for (int i = 0; i < PIECE_WORDS[piece]; i++) begin
-      phase = number % 10;
-      core_edge();
-      s_adc_tvalid = 1'b1;
-      s_adc_tdata  = {2'b00, DETECTOR_Y[set * 10 + phase], 2'b00, DETECTOR_X[set * 10 + phase],
-                      2'b00, AUX_PATTERN[phase]};
-      s_adc_tuser  = i == 0 ? 2'(PIECE_USER[piece]) : 2'b00;
-      s_adc_tlast  = i == PIECE_WORDS[piece] - 1 && PIECE_LAST[piece] != 0;
-      core_edge();
-      idle_inputs();
-      number++;
+    if (PIECE_WAIT[piece] == 0) begin
+      for (int i = 0; i < PIECE_WORDS[piece]; i++)
+        drive_word(set, i == 0 ? PIECE_USER[piece] : 0,
+                   i == PIECE_WORDS[piece] - 1 && PIECE_LAST[piece] != 0, number);
+      return;
+    end
+
+    // Plain words until the span's last result word has been accepted, then
+    // on to the piece's phase of the ten-word pattern. The next sweep then
+    // meets the same words whatever the span's length, and its first word
+    // is sampled 2 to 21 cycles after the last result word.
+    spans_waited++;
+    driven = 0;
+    while (words_seen < spans_waited * SPAN_WORDS && driven < PIECE_WAIT[piece]) begin
+      drive_word(set, 0, 1'b0, number);
+      driven++;
+    end
+    if (words_seen < spans_waited * SPAN_WORDS)
+      error($sformatf("span %0d did not end within %0d ADC words", spans_waited, driven));
+    else $display("span %0d of the segment sent its last word after %0d ADC words of waiting",
+                  spans_waited, driven);
+    while (driven < PIECE_WORDS[piece] || number % 10 != PIECE_ALIGN[piece]) begin
+      drive_word(set, 0, 1'b0, number);
+      driven++;
     end
   endtask
 
@@ -272,21 +303,23 @@ module ova_rx_xbench;
     int span, waited;
     span = SEGMENT_SPAN[segment];
     reg_write(ADDR_CTRL, 32'h1);
-    words_seen    = 0;
-    expected_span = span;
+    words_seen     = 0;
+    spans_waited   = 0;
+    expected_span  = span;
+    expected_words = SEGMENT_SPAN_COUNT[segment] * SPAN_WORDS;
     for (int p = 0; p < SEGMENT_PIECES[segment]; p++) drive_piece(SEGMENT_FIRST[segment] + p, number);
 
     if (span >= 0) begin
       waited = 0;
-      while (words_seen < SPAN_WORDS && waited < SPAN_LIMIT) begin
+      while (words_seen < expected_words && waited < SPAN_LIMIT) begin
         @(posedge clk_core);
         waited++;
       end
       repeat (200) @(posedge clk_core);
-      if (words_seen != SPAN_WORDS)
-        error($sformatf("segment %0d: %0d result words, not %0d", segment, words_seen, SPAN_WORDS));
-      else $display("segment %0d: span %0d sent its %0d words %0d cycles after the last ADC word",
-                    segment, span, SPAN_WORDS, waited);
+      if (words_seen != expected_words)
+        error($sformatf("segment %0d: %0d result words, not %0d", segment, words_seen, expected_words));
+      else $display("segment %0d: %0d result words, the last %0d cycles after the last ADC word",
+                    segment, expected_words, waited);
     end else repeat (SETTLE_CYCLES) @(posedge clk_core);
 
     reg_write(ADDR_CTRL, 32'h0);
@@ -327,9 +360,10 @@ module ova_rx_xbench;
     real  watchdog_ns;
     errors        = 0;
     monitor_on    = 1'b0;
-    expected_span = -1;
-    words_seen    = 0;
-    misses        = 0;
+    expected_span  = -1;
+    expected_words = 0;
+    words_seen     = 0;
+    misses         = 0;
     last_valid    = 1'b0;
     random_state  = 32'h2545_f491;
 
