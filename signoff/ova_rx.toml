@@ -1,6 +1,6 @@
 include = "signoff/ova_rx.limits.toml"
 design = "design.json"
-patience = 6
+patience = 20
 
 # The layout judged; -D layout=... names a trial's copy
 [vars]

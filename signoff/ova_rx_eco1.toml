@@ -1,6 +1,6 @@
 include = ["signoff/ova_rx_eco1.limits.toml", "signoff/ova_rx_eco1.frozen.toml"]
 design = "$eco/design.json"
-patience = 6
+patience = 20
 
 # The layout and the patched sources judged; -D names a trial's copies
 [vars]

@@ -1,6 +1,6 @@
 include = "signoff/ova_rx_g114.limits.toml"
 design = "$grade/design.json"
-patience = 6
+patience = 20
 
 # The layout and the grade's sources judged; -D names a trial's copies
 [vars]
