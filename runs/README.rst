@@ -302,6 +302,26 @@ did not produce the figure.
      - -
      - -
      - ``route_g114.rst``
+   * - release run of 21d9092, stopped
+     - six levels
+     - sign-off of the 1.0 levels, RTL check failed
+     - +0.411, +0.142
+     - 0
+     - +0.052, +0.053
+     - -
+     - 0
+     - -
+     - ``signoff_6.rst``
+   * - release run of 28ac0b0 (patience 20), stopped
+     - six levels
+     - sign-off of the 1.0 and ECO levels, RTL check failed
+     - +0.411, +0.142
+     - 0
+     - +0.052, +0.053
+     - -
+     - 0
+     - -
+     - ``signoff_6.rst``
    * - grade revb, notch obstruction in the floorplan
      - 49,007 cells
      - ECO stage
@@ -381,4 +401,8 @@ check, which had no row for the grade. The release run of ``6f7b21f``
 stopped at the second revision's grade level, on a wire in the notch. The
 final routes' rows are the flow's own figures after its ECO stage, before
 sign-off.
+
+The two release runs of ``signoff_6.rst`` rebuilt the six layouts byte for
+byte; their slacks are sign-off's on the 1.0 levels (base, second revision),
+equal to release 1.1's.
 
