@@ -169,7 +169,12 @@ compare-timing: flow-timing scripts/compare_timing.py
 # The base's levels carry no revision in their names (ova_rx, ova_rx_eco1, ova_rx_g114)
 SIGNOFF_CONFIG = signoff/$(TOP)$(patsubst _base%,%,_$(ROUTE_REV))$(if $(ECO),_$(ECO)).toml
 SIGNOFF_OUT   ?= build/signoff_$(LEVEL)
-SIGNOFF_JOBS  ?= 6
+# Eight jobs a run, two runs at a time, as in the release 1.1 run and the
+# frozen bench's run (runs/signoff_4.rst, runs/signoff_5.rst), whose RTL
+# checks passed. With six jobs a run the RTL check fell back to its second
+# read after 41 to 50 minutes and failed on every level it reached
+# (runs/signoff_6.rst).
+SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-layouts signoff-revision layout-checks flow-timing compare-timing \
         $(PNR_REVISIONS:%=signoff-%) $(PNR_REVISIONS:%=signoff-%-eco1)
