@@ -104,8 +104,9 @@ the same margins in a shorter cycle.
 The grade draws more supply current. Its sign-off power on the workload was
 63.03 mW in the base and 62.43 mW in the second revision, against
 56.64 mW and 56.76 mW for release 1.1, and its static drop inside the block
-0.116% and 0.105% against the block's share of 1% (each level's own
-sign-off run, ``runs/route_g114.rst``). The top's share of the IR-drop
+0.116% and 0.105% against the block's share of 1% (the release 2.0 run,
+``runs/signoff_7.rst``, which signs off the second revision's grade level
+and leaves the base's OPEN on the RTL check alone). The top's share of the IR-drop
 budget (2% from the bumps or pads to the block's TopMetal1 pins, below) was
 measured with the 1.x current, so the top must rerun its drop analysis with
 the grade's power before it takes the grade.

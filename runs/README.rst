@@ -322,6 +322,16 @@ did not produce the figure.
      - 0
      - -
      - ``signoff_6.rst``
+   * - release run of 842ae78 (eight jobs a run), release 2.0
+     - six levels
+     - sign-off of all six levels; RTL check failed on five
+     - +0.231, +0.118
+     - 0
+     - +0.071, +0.053
+     - -
+     - 0
+     - 0.897, 0.894
+     - ``signoff_7.rst``
    * - grade revb, notch obstruction in the floorplan
      - 49,007 cells
      - ECO stage
@@ -406,3 +416,6 @@ The two release runs of ``signoff_6.rst`` rebuilt the six layouts byte for
 byte; their slacks are sign-off's on the 1.0 levels (base, second revision),
 equal to release 1.1's.
 
+The release run of ``signoff_7.rst`` rebuilt the same six layouts byte for
+byte; its slacks and areas are sign-off's on the grade levels (base, second
+revision) at 8.741 ns, and its 1.x figures equal release 1.1's.
