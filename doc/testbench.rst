@@ -671,7 +671,8 @@ Sign-off runs an added bench only in its coverage and mutation checks, not
 in its bench and gate-level checks. ``make xbench-levels`` therefore also
 runs it as the design's bench of a copy of each grade level's configuration
 (``scripts/extra_bench_level.py``), through sign-off's bench and gate-level
-checks on that level's synthesized and routed netlists, and
+checks on that level's synthesized and routed netlists; with all five
+runs it passed on both grade layouts of release 2.0 (``runs/signoff_7.rst``).
 ``make xbench-mutants`` runs ``tests/extra/check_mutants.sh``. The first four
 runs take about 4.5 s together at 9.615 ns and 4.2 s at 8.741 ns, and
 ``back_to_back`` 1.3 s and 1.9 s (each in ``check_mutants.sh``'s unpatched

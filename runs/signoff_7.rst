@@ -121,6 +121,18 @@ with the figures of the release run. So the base grade layout of release
 run; a release run that signs off one level at a time would take about six
 hours (six levels at about an hour), which did not fit this session.
 
+The added bench on the grade netlists
+-------------------------------------
+
+After that, ``make xbench-levels`` in the same clone ran the added bench,
+now with its five runs, as the design's bench through sign-off's bench and
+gate-level checks on each grade layout's netlists:
+
+.. code-block:: text
+
+   ova_rx_g114       PASS  bench  9 of 9 items, 31 s   PASS  gatesim  10 of 10 items, 476 s
+   ova_rx_revb_g114  PASS  bench  9 of 9 items, 22 s   PASS  gatesim  10 of 10 items, 450 s
+
 Figures
 -------
 
