@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_copy.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1024x32.sv",
     "rtl/sram_256x32.sv",

@@ -100,12 +100,12 @@ set_false_path -hold -from [get_cells u_cfg_bridge.bridge_ack*] -to [get_cells u
 set core_reset_bound [expr {$core_share + $core_period}]
 set reg_reset_bound [expr {$reg_share + $core_period}]
 
-# Core reset into the clk_reg synchronizer that makes core_down
-set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_core_down_sync.stage*]
-# core_down synchronizer: assertion is asynchronous and release is resynchronized, so no removal check
-set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_core_down_sync.stage*]
+# Core reset into the cleared first stage of core_down in clk_reg
+set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_core_down_sync.stage1*]
+# core_down: the first stage is sampled by a second, plain stage, so no removal check
+set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_core_down_sync.stage1*]
 
-# Register-side reset into the clk_core synchronizer that makes reg_down
-set_max_delay $reg_reset_bound -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_cells u_reg_down_sync.stage*]
-# reg_down synchronizer: assertion is asynchronous and release is resynchronized, so no removal check
-set_false_path -hold -from [get_ports rst_reg_n] -to [get_cells u_reg_down_sync.stage*]
+# Register-side reset into the cleared first stage of reg_down in clk_core
+set_max_delay $reg_reset_bound -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_cells u_reg_down_sync.stage1*]
+# reg_down: the first stage is sampled by a second, plain stage, so no removal check
+set_false_path -hold -from [get_ports rst_reg_n] -to [get_cells u_reg_down_sync.stage1*]

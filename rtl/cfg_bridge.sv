@@ -40,11 +40,13 @@ module cfg_bridge (
   output logic [7:0]  tw_addr,
   output logic [31:0] tw_din,
   input  logic [31:0] tw_dout,
+  input  logic        tw_wrote,
   output logic        tp_men,
   output logic        tp_wen,
   output logic [7:0]  tp_addr,
   output logic [15:0] tp_din,
-  input  logic [15:0] tp_dout
+  input  logic [15:0] tp_dout,
+  input  logic        tp_wrote
 );
 
   typedef enum logic [2:0] {
@@ -52,6 +54,8 @@ module cfg_bridge (
     ACC_IDLE,
     ACC_EXEC,
     ACC_READ,
+    ACC_WRITE,
+    ACC_ANSWER,
     ACC_ACK
   } acc_state_t;
 
@@ -82,20 +86,15 @@ module cfg_bridge (
   logic       exec;
   logic       table_read;
   logic       table_write;
-  logic       write_held;
-  logic       commit;
 
   assign exec        = acc_state == ACC_EXEC;
   assign table_read  = (in_taper || in_twiddle) && !req_we && idle;
   assign table_write = (in_taper || in_twiddle) && req_we && idle;
-  assign commit      = acc_state == ACC_ACK && !req_sync && write_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_state  <= ACC_REARM;
-      bridge_ack <= 1'b0;
-      read_wait  <= 2'd0;
-      write_held <= 1'b0;
+      acc_state <= ACC_REARM;
+      read_wait <= 2'd0;
     end else begin
       case (acc_state)
         ACC_REARM: begin
@@ -109,43 +108,53 @@ module cfg_bridge (
           end
         end
         ACC_EXEC: begin
-          write_held <= table_write;
           if (table_read) begin
             read_wait <= 2'd2;
             acc_state <= ACC_READ;
+          end else if (table_write) begin
+            acc_state <= ACC_WRITE;
           end else begin
-            bridge_ack <= 1'b1;
-            acc_state  <= ACC_ACK;
+            acc_state <= ACC_ANSWER;
           end
         end
         ACC_READ: begin
           read_wait <= read_wait - 2'd1;
           if (read_wait == 2'd0) begin
-            bridge_ack <= 1'b1;
-            acc_state  <= ACC_ACK;
+            acc_state <= ACC_ANSWER;
           end
+        end
+        ACC_WRITE, ACC_ANSWER: begin
+          acc_state <= ACC_ACK;
         end
         default: begin
           if (!req_sync) begin
-            bridge_ack <= 1'b0;
-            write_held <= 1'b0;
-            acc_state  <= ACC_IDLE;
+            acc_state <= ACC_IDLE;
           end
         end
       endcase
     end
   end
 
+  // ACKNOWLEDGE
+  // ack has no reset, so an access performed before a core reset stays
+  // acknowledged through it and the register side answers it as performed.
+  // It rises a cycle after the answer word is loaded, and for a table write
+  // from the table's own request registers, at the edge at which the macro
+  // takes the write.
+  always_ff @(posedge clk) begin
+    if (!req_sync) begin
+      bridge_ack <= 1'b0;
+    end else if (acc_state == ACC_ANSWER || tw_wrote || tp_wrote) begin
+      bridge_ack <= 1'b1;
+    end
+  end
+
   // TABLE PORTS
-  // A table write is held until the request falls, after the register side
-  // has taken the answer. A core reset before then drops it, so a write that
-  // the host sees refused never reaches the table. The idle check made at
-  // EXEC still holds, because only a bridge access can set RUN.
-  assign tw_men  = (exec && in_twiddle && table_read) || (commit && in_twiddle);
+  assign tw_men  = exec && in_twiddle && (table_read || table_write);
   assign tw_wen  = req_we;
   assign tw_addr = req_addr[7:0];
   assign tw_din  = req_wdata;
-  assign tp_men  = (exec && in_taper && table_read) || (commit && in_taper);
+  assign tp_men  = exec && in_taper && (table_read || table_write);
   assign tp_wen  = req_we;
   assign tp_addr = req_addr[7:0];
   assign tp_din  = req_wdata[15:0];

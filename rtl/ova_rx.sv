@@ -59,14 +59,14 @@ module ova_rx #(
     .rst_out_n (reg_rst_n)
   );
 
-  reset_sync u_core_down_sync (
+  reset_copy u_core_down_sync (
     .clk       (clk_reg),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (core_up_in_reg_n)
   );
 
-  reset_sync u_reg_down_sync (
+  reset_copy u_reg_down_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_reg_n),
     .test_mode (test_mode),
@@ -143,6 +143,8 @@ module ova_rx #(
   logic [15:0] bridge_tp_din;
   logic [31:0] twiddle_dout;
   logic [15:0] taper_dout;
+  logic        twiddle_wrote;
+  logic        taper_wrote;
 
   // FRONT END
   logic        pipe_clk;
@@ -343,11 +345,13 @@ module ova_rx #(
     .tw_addr        (bridge_tw_addr),
     .tw_din         (bridge_tw_din),
     .tw_dout        (twiddle_dout),
+    .tw_wrote       (twiddle_wrote),
     .tp_men         (bridge_tp_men),
     .tp_wen         (bridge_tp_wen),
     .tp_addr        (bridge_tp_addr),
     .tp_din         (bridge_tp_din),
-    .tp_dout        (taper_dout)
+    .tp_dout        (taper_dout),
+    .tp_wrote       (taper_wrote)
   );
 
   // TRANSFORM ENGINE
@@ -665,26 +669,26 @@ module ova_rx #(
     .BIT_MASK (1'b0)
   ) u_twiddle (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
     .men   (idle ? bridge_tw_men : engine_tw_men),
     .wen   (idle && bridge_tw_wen),
     .addr  (idle ? bridge_tw_addr : engine_tw_addr),
     .din   (bridge_tw_din),
     .bm    ('1),
-    .dout  (twiddle_dout)
+    .dout  (twiddle_dout),
+    .wrote (twiddle_wrote)
   );
 
   sram_256x16 #(
     .BIT_MASK (1'b0)
   ) u_taper (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
     .men   (idle ? bridge_tp_men : engine_tp_men),
     .wen   (idle && bridge_tp_wen),
     .addr  (idle ? bridge_tp_addr : engine_tp_addr),
     .din   (bridge_tp_din),
     .bm    ('1),
-    .dout  (taper_dout)
+    .dout  (taper_dout),
+    .wrote (taper_wrote)
   );
 
 endmodule

@@ -38,19 +38,23 @@ module phase_tracker (
   end
 
   // HILBERT FILTER
+  // The word on the input is the first whose neighbours reach past the
+  // centre word, so a restart there marks the centre word as stopped: its
+  // phase and every later one until the restart word take words from after
+  // the stop.
   logic        hil_valid;
-  logic [4:0]  hil_tag;
+  logic [5:0]  hil_tag;
   logic [13:0] hil_x;
   logic [17:0] hil_q;
 
   tracker_hilbert #(
-    .TAG_WIDTH (5)
+    .TAG_WIDTH (6)
   ) u_hilbert (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (word_valid),
     .in_x      (word_x),
-    .in_tag    (markers[10]),
+    .in_tag    ({markers[10], word_restart}),
     .out_valid (hil_valid),
     .out_tag   (hil_tag),
     .out_x     (hil_x),
@@ -59,11 +63,11 @@ module phase_tracker (
 
   // CORDIC
   logic        cor_valid;
-  logic [4:0]  cor_tag;
+  logic [5:0]  cor_tag;
   logic [15:0] cor_phase;
 
   tracker_cordic #(
-    .TAG_WIDTH (5)
+    .TAG_WIDTH (6)
   ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -96,11 +100,12 @@ module phase_tracker (
     .cfg_grid_start (cfg_grid_start),
     .in_valid       (cor_valid),
     .in_phase       (cor_phase),
-    .in_first       (cor_tag[4]),
-    .in_state       (cor_tag[3]),
-    .in_ready       (cor_tag[2]),
-    .in_last        (cor_tag[1]),
-    .in_restart     (cor_tag[0]),
+    .in_first       (cor_tag[5]),
+    .in_state       (cor_tag[4]),
+    .in_ready       (cor_tag[3]),
+    .in_last        (cor_tag[2]),
+    .in_restart     (cor_tag[1]),
+    .in_stopped     (cor_tag[0]),
     .out_word       (grid_word),
     .out_point      (grid_point),
     .out_num        (grid_num),

@@ -136,21 +136,35 @@ module reg_port (
   end
 
   // TRANSFER SEQUENCE
-  logic xfer_done;
-  logic host_done;
-  logic status_read;
+  // A transfer that the core has taken when a core reset arrives is not
+  // dropped at once: the core holds its ack through the reset if it had
+  // performed the access, so the transfer waits three cycles more for the
+  // ack before it is refused.
+  logic       xfer_done;
+  logic       xfer_refused;
+  logic       host_done;
+  logic       host_in_flight;
+  logic [1:0] down_wait;
+  logic       status_read;
 
-  assign xfer_done   = !core_down && xfer_state == XFER_WAIT && ack_sync;
-  assign host_done   = xfer_done && !req_forced;
-  assign status_read = !reg_we && reg_addr == ADDR_STATUS;
+  assign xfer_done      = xfer_state == XFER_WAIT && ack_sync;
+  assign xfer_refused   = xfer_state == XFER_WAIT && !ack_sync && down_wait == 2'd3;
+  assign host_done      = xfer_done && !req_forced;
+  assign host_in_flight = xfer_state == XFER_WAIT && !req_forced;
+  assign status_read    = !reg_we && reg_addr == ADDR_STATUS;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xfer_state     <= XFER_IDLE;
-      bridge_req     <= 1'b0;
-      forced_pending <= 1'b1;
-      forced_index   <= 3'd0;
-    end else if (core_down) begin
+      down_wait <= 2'd0;
+    end else if (xfer_state != XFER_WAIT || ack_sync) begin
+      down_wait <= 2'd0;
+    end else if (core_down || down_wait != 2'd0) begin
+      down_wait <= down_wait + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       xfer_state     <= XFER_IDLE;
       bridge_req     <= 1'b0;
       forced_pending <= 1'b1;
@@ -163,22 +177,32 @@ module reg_port (
           end
         end
         XFER_LAUNCH: begin
-          bridge_req <= 1'b1;
-          xfer_state <= XFER_WAIT;
+          if (core_down) begin
+            xfer_state <= XFER_IDLE;
+          end else begin
+            bridge_req <= 1'b1;
+            xfer_state <= XFER_WAIT;
+          end
         end
         default: begin
-          if (ack_sync) begin
+          if (xfer_done || xfer_refused) begin
             bridge_req <= 1'b0;
             xfer_state <= XFER_IDLE;
-            if (req_forced) begin
-              if (forced_index == LAST_FORCED) begin
-                forced_pending <= 1'b0;
-              end
-              forced_index <= forced_index + 3'd1;
+          end
+          if (xfer_done && req_forced) begin
+            if (forced_index == LAST_FORCED) begin
+              forced_pending <= 1'b0;
             end
+            forced_index <= forced_index + 3'd1;
           end
         end
       endcase
+
+      // A core reset re-arms the copy of the register file
+      if (core_down) begin
+        forced_pending <= 1'b1;
+        forced_index   <= 3'd0;
+      end
     end
   end
 
@@ -200,10 +224,12 @@ module reg_port (
         host_pending <= 1'b1;
       end
 
-      // A core reset ends the pending access at once. core_down is looked at
-      // one cycle after the request is taken, so a request raised in the first
-      // cycle after rst_core_n rises waits for the copy instead of failing.
-      if (core_down && host_pending) begin
+      // A core reset refuses a pending access at once, unless the access is
+      // with the core, which is refused only when no ack has come. core_down
+      // is looked at one cycle after the request is taken, so a request
+      // raised in the first cycle after rst_core_n rises waits for the copy
+      // instead of failing.
+      if (host_pending && ((core_down && !host_in_flight) || (host_in_flight && xfer_refused))) begin
         host_pending <= 1'b0;
         reg_ack      <= 1'b1;
         if (status_read) begin

@@ -3,30 +3,29 @@ module sram_256x16 #(
   parameter bit BIT_MASK = 1'b1          // 0: every write is a whole word
 ) (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        men,       // request in this cycle
   input  logic        wen,
   input  logic [7:0] addr,
   input  logic [15:0] din,
   input  logic [15:0] bm,        // write bit mask
-  output logic [15:0] dout       // read data, three cycles after the request
+  output logic [15:0] dout,      // read data, three cycles after the request
+  output logic        wrote      // the macro takes a write at this edge
 );
 
   // INPUT REGISTERS
+  // No reset on the request: a table write registered before a core reset
+  // still reaches the macro, because the bridge acknowledges it from wrote.
   logic        men_q;
   logic        wen_q;
   logic [7:0] addr_q;
   logic [15:0] din_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      men_q <= 1'b0;
-      wen_q <= 1'b0;
-    end else begin
-      men_q <= men;
-      wen_q <= wen;
-    end
+  always_ff @(posedge clk) begin
+    men_q <= men;
+    wen_q <= wen;
   end
+
+  assign wrote = men_q && wen_q;
 
   always_ff @(posedge clk) begin
     addr_q <= addr;

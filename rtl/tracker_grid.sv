@@ -11,6 +11,7 @@ module tracker_grid (
   input  logic        in_ready,
   input  logic        in_last,
   input  logic        in_restart,
+  input  logic        in_stopped,     // the phase takes words from after a stop
   output logic        out_word,       // the next word's window opens
   output logic        out_point,
   output logic [14:0] out_num,
@@ -106,17 +107,21 @@ module tracker_grid (
   // A first word has no crossings, so its restart and start go out in the
   // first cycle of its window, and its tlast is not used. Any other word has
   // its end and restart go out when its window closes, after its last
-  // crossing.
+  // crossing. The first word whose phase reaches past a stop gives a restart
+  // as it arrives, ahead of its own crossings, so that no point taken from
+  // after the stop counts toward a record; its restart word gives one again.
   logic opening;
   logic closing;
   logic end_now;
   logic restart_now;
+  logic stop_now;
   logic start_now;
 
   assign opening     = word_present && word_first && word_cycle == 7'd0;
   assign closing     = in_valid && word_present && !word_first;
   assign end_now     = sweep_open && word_last && closing;
   assign restart_now = word_restart && (opening || closing);
+  assign stop_now    = in_valid && in_stopped;
   assign start_now   = opening;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,7 +152,7 @@ module tracker_grid (
       out_point   <= take && sweep_open;
       out_overrun <= crossing && !take && sweep_open;
       out_end     <= end_now;
-      out_restart <= restart_now;
+      out_restart <= restart_now || stop_now;
       out_start   <= start_now;
       out_state   <= word_state;
       out_ready   <= word_ready;

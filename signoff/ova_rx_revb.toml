@@ -46,20 +46,20 @@ reason = "the bridge's four-phase request and acknowledge, each through a two-st
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_reg_down_sync.stage1", "u_reg_down_sync.stage2"]
-reason = "the register-side reset, asserted at once and released through two clk_core stages as reg_down"
+to = ["u_reg_down_sync.stage1"]
+reason = "the register-side reset clears the first of two clk_core stages at once; the second, plain stage alone samples it and gives reg_down, which asserts and releases at clk_core edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_down_sync.stage1", "u_core_down_sync.stage2"]
-reason = "the core reset, asserted at once and released through two clk_reg stages as core_down"
+to = ["u_core_down_sync.stage1"]
+reason = "the core reset clears the first of two clk_reg stages at once; the second, plain stage alone samples it and gives core_down, which asserts and releases at clk_reg edges"
 
 [[crossing]]
 scheme = "other"
 from = ["u_reg_port.req_wdata"]
 to = ["u_taper.din_q", "u_twiddle.din_q"]
-reason = "the table wrappers' data registers sample the held request word every cycle, but the macro writes it only with the wrapper's enable registers, which follow from the req synchronizer; the bridge commits a table write only when its synchronized request falls, and the register side cannot load a new word until it has seen ack fall after that"
+reason = "the table wrappers' data registers sample the held request word every cycle, but the macro writes it only with the wrapper's enable registers, which follow from the req synchronizer; the bridge issues a table write in its execute cycle, after its req synchronizer, and the register side cannot load a new word until it has seen ack fall after that"
 
 [[crossing]]
 scheme = "qualified"

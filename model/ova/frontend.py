@@ -133,12 +133,22 @@ class FrontEnd:
             self.events.append(event)
             self.event_words.append(w)
 
+        # The first word whose phase takes a word from after a stop gives a
+        # restart ahead of its own events. Restart words in the first 11
+        # words after a reset mark words before word 0, so theirs come first.
+        stopped = [0] * len(self.accepted)
+        for r, word in enumerate(self.accepted):
+            if word.restart:
+                stopped[max(r - HILBERT_REACH, 0)] += 1
+
         accumulated = 0
         grid = 0
         previous_phase = 0
         open_sweep = False
         for w, word in enumerate(self.accepted):
             phi = self.phase[w]
+            for _ in range(stopped[w]):
+                emit(w, "restart")
             if word.first:
                 if word.restart:
                     emit(w, "restart")
