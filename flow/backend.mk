@@ -179,13 +179,14 @@ SIGNOFF_JOBS  ?= 8
 .PHONY: signoff signoff-layouts signoff-revision layout-checks flow-timing compare-timing \
         $(PNR_REVISIONS:%=signoff-%) $(PNR_REVISIONS:%=signoff-%-eco1)
 
-# A grade's layout keeps its 1.0 layout's pins and is no release 1.0 layout
+# A grade's layout keeps its 1.0 layout's pins
 GRADE_LEVEL = $(filter %_g114,$(ROUTE_REV))
 
 layout-checks: $(ROUTE_BUILD)/final.gds
 	python3 scripts/check_floorplan.py --revision $(ROUTE_REV) --netlist $(LEVEL_NETLIST) $(PLACED_DEF)
 	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-$(ECO),$(if $(GRADE_LEVEL),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-g114,$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins)))
-	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) check-frozen-except-$(ECO),$(if $(GRADE_LEVEL),,$(MAKE) ROUTE_REV=$(ROUTE_REV) check-release-def))
+	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) check-frozen-except-$(ECO))
+	$(MAKE) ROUTE_REV=$(ROUTE_REV) $(if $(ECO),ECO=$(ECO)) check-release-def
 	$(MAKE) backend-checks
 	$(MAKE) check-views
 	$(MAKE) check-models-$(LEVEL)

@@ -128,11 +128,14 @@ frozen-except-$(ECO_NAME): $(ECO_BUILD)/final.def
 check-frozen-except-$(ECO_NAME): $(ECO_BUILD)/final.def
 	python3 scripts/frozen_except.py $(FROZEN_ARGS) --check $(FROZEN_EXCEPT)
 
-# RELEASE 1.0
-# Each 1.0 layout must rebuild byte for byte as release 1.0 recorded it.
+# RECORDED LAYOUTS
+# Each level's layout must rebuild byte for byte as the layout record keeps
+# it. RELEASE_RECORD=runs/signoff_3.rst checks a 1.0 layout of release 1.0.
+RELEASE_RECORD ?= runs/route_6.rst
+
 .PHONY: check-release-def
-check-release-def: $(PNR_PREFIX)$(ROUTE_REV)/final.def
-	python3 scripts/check_release_def.py --record runs/signoff_3.rst --revision $(ROUTE_REV) $<
+check-release-def: $(ROUTE_BUILD)/final.def
+	python3 scripts/check_release_def.py --record $(RELEASE_RECORD) --revision $(LEVEL) $<
 
 # NEW CLOCK SINKS
 # Each new flip-flop's clock arrival against its leaf and against the
