@@ -228,10 +228,10 @@ The budgets of 3.846 ns and 16.0 ns are 0.4 of the clock's period. In the
 shift mode every port has 20 ns (0.4 of 50 ns). The SDC drives every input
 with an ``sg13g2_buf_4`` and loads every output with 20 fF.
 
-Each reset port also reaches the synchronizer of the other clock domain.
-``rst_core_n`` must reach the clk_reg synchronizer within 13.461 ns, and
-``rst_reg_n`` the clk_core synchronizer within 25.615 ns (the port's budget
-plus one clk_core period), with no hold check.
+Each reset port also clears the first stage of the other clock domain's
+reset copy. ``rst_core_n`` must reach the clk_reg copy within 13.461 ns, and
+``rst_reg_n`` the clk_core copy within 25.615 ns (the port's budget plus one
+clk_core period), with no hold check.
 
 Constraints
 -----------

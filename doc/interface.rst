@@ -64,13 +64,20 @@ Port rules, with the outcome when they are broken:
   state-0 sweep that breaks this is skipped; a state-1 sweep that breaks it
   abandons its span.
 - A sweep must supply at least 2,048 grid points and at most two per word.
-  A shorter sweep, a grid overrun, or a stop of the stream inside a recorded
-  sweep abandons the span, counted in ``ABANDONED``.
+  A shorter sweep, a grid overrun before the record holds 2,048 points, a
+  stop of the stream inside a recorded sweep before its record holds 2,048
+  points, or a stop between the two sweeps of a span abandons the span,
+  counted in ``ABANDONED``. The record is judged by the points taken from
+  words before the stop, and the span is abandoned when the stream resumes.
+  A stop after the record is full loses no recorded point.
 - Sweeps arriving while the receiver is busy, stopped by the run bit, or not
   ready are skipped and counted in ``SKIPPED``.
 - The stream should run on between sweeps. The phase of a word needs the 11
-  words after it, so a sweep whose last word is followed by a stop is closed,
-  and its span's transforms start, only when the stream resumes.
+  words after it, so a sweep whose last word is followed by a stop is closed
+  only when the stream resumes. A state-1 sweep whose record was full before
+  the stop then completes its span, whose transforms start only then. A stop
+  after a state-0 sweep abandons the span, as any stop between the two sweeps
+  does.
 - A ``tlast`` on a first word, or on a word dropped right after a first word,
   is ignored.
 
@@ -99,8 +106,9 @@ is valid in that cycle and is zero otherwise.
 - After ``rst_reg_n`` ends, the block waits to see ``reg_req`` low before it
   accepts an access. A request held high through the reset is dropped.
 - While ``rst_reg_n`` is asserted, ``reg_ack`` stays low.
-- An access takes about 12 ``clk_reg`` cycles (two handshake crossings).
-  The host must not assume a fixed latency.
+- An access takes 6 to 7 ``clk_reg`` cycles from the edge that samples the
+  request to the edge that samples ``reg_ack``. The host must not assume a
+  fixed latency.
 
 Addresses ``0x000``-``0x0FF`` are registers, ``0x100``-``0x1FF`` the taper
 table, ``0x200``-``0x2FF`` the twiddle table. Addresses above ``0x2FF`` and
@@ -114,7 +122,7 @@ address    name            access  reset        function
 =========  ==============  ======  ===========  =====================================================================================
 ``0x000``  ``CTRL``        rw      0            bit 0 ``RUN``: spans may start
 ``0x001``  ``STATUS``      r/w1c   see below    bit 0 ``IDLE``, bit 1 ``ACCESS_ERR`` (sticky, write 1 to clear), bit 2 ``CORE_RESET``
-``0x002``  ``GRID_STEP``   rw      0x0000_8000  grid step, 16.16 turns
+``0x002``  ``GRID_STEP``   rw      0x0000_8000  grid step, 16.16 turns, so also the span of a record (2,048 steps)
 ``0x003``  ``GRID_START``  rw      0x0001_0000  first grid value after a first word, 16.16 turns
 ``0x004``  ``GATE_START``  rw      0            bits 10:0, first time index of the gate
 ``0x005``  ``GATE_WIDTH``  rw      2048         bits 11:0, gate width in points (0 to 2048)
@@ -131,13 +139,16 @@ address    name            access  reset        function
   keeps only its wrapped phase, below one turn, so a smaller start can lie
   behind it and its crossing is then lost as a grid overrun.
 - Counters are 16 bits, saturate at 0xFFFF, and are cleared only by the core
-  reset, ``CLIPPED`` also by a write. Reads of them succeed whenever the core
+  reset, ``CLIPPED`` also by a write. Writes to ``DROPPED`` to ``SPANS`` are
+  ignored without an error. Reads of them succeed whenever the core
   is out of reset, busy or not. While the core is in reset a read of any
   counter, ``CLIPPED`` included, is refused as every access but a ``STATUS``
   read is. It returns 0 and sets ``ACCESS_ERR``.
 - ``IDLE`` is 1 when ``RUN`` is 0 and no span is in progress.
   ``CORE_RESET`` is 1 while the core is in reset; ``IDLE`` then reads 0.
   ``STATUS`` reads always succeed.
+- ``ACCESS_ERR`` is cleared by the register-side reset. A core reset leaves
+  it as it was.
 - Wider fields ignore the upper bits of a write. Unused bits read zero.
 
 Clipped words
@@ -207,17 +218,19 @@ write to ``CLIPPED`` with a clipped word       the word is counted after the cle
 write of ``STATUS`` bit 1                      clears ``ACCESS_ERR``
 configuration or table access while not idle   ``reg_ack`` given, no effect, a read returns 0, ``ACCESS_ERR`` set
 any access while the core is in reset          ``reg_ack`` given at once, no effect, read returns 0, ``ACCESS_ERR`` set (``STATUS`` reads aside, counter reads included)
-access in flight at a core reset               ``reg_ack`` given with no effect, ``ACCESS_ERR`` set
+access in flight at a core reset               answered as performed if the core performed it before the reset (a table write is then in the table); otherwise ``reg_ack`` about three cycles after the reset is seen, with no effect, read returns 0, ``ACCESS_ERR`` set; a ``STATUS`` read refused so answers with ``CORE_RESET`` 1 and ``IDLE`` 0 and leaves ``ACCESS_ERR`` as it was
 access in flight at a register-side reset      no ``reg_ack``; performed at most once (see :doc:`plan`)
-write to ``CLIPPED`` at a core reset           ``reg_ack`` given, ``ACCESS_ERR`` set; the reset clears the count
+write to ``CLIPPED`` at a core reset           answered as any access in flight at a core reset; either way the reset clears the count
 write to ``CLIPPED`` at a register-side reset  no ``reg_ack``; the count is cleared or not, and goes on counting
 configuration write and a span start           the span uses the configuration from its first cycle; writes are refused while it runs
 two words one cycle apart                      the second is dropped and counted, its markers act
 first word while a sweep is open               the open sweep ends, then the new one starts
 sweep shorter than 2,048 points                span abandoned and counted, nothing sent
-first word that ends a short capture sweep     span abandoned, counted in ``ABANDONED`` only; the new sweep is not captured and not counted in ``SKIPPED``
+start that abandons a span                     span abandoned, counted in ``ABANDONED`` only, whether the start ends a short capture sweep or is the second sweep with state 0 or not ready; the new sweep is not captured and not counted in ``SKIPPED``
+restart on a first word ending a short sweep   the restart abandons the span, and the start, then seen while waiting and not ready, is skipped: ``ABANDONED`` and ``SKIPPED`` each grow by 1
 sweep longer than 2,048 points                 points past 2,048 are not recorded
-third grid crossing in one word                point lost and counted; in a recorded sweep the span is abandoned
+third grid crossing in one word                point lost and counted; in a recorded sweep before its record holds 2,048 points the span is abandoned
+stop of the stream in a recorded sweep         span abandoned when the stream resumes if the record held fewer than 2,048 points before the stop; otherwise no effect
 =============================================  ==============================================================
 
 Reset release
@@ -264,11 +277,16 @@ edge 1 or later            served after the copy below (if ``reg_req`` was low a
 =========================  =====================================================================
 
 A refused access is answered at once: ``reg_ack`` is driven high at the
-first ``clk_reg`` edge after the one that samples the request. A served access
-after a reset waits for the copy, some 40 cycles.
+first ``clk_reg`` edge after the one that samples the request. The register
+side sees a core reset from the first ``clk_reg`` edge after ``rst_core_n``
+falls, so an access sampled at that edge is refused at the next one, one edge
+later than one sampled while the reset is already seen. An access already
+with the core when the reset falls is answered as above (Accesses that can
+meet). A served access after a reset waits for the copy, some 40 cycles.
 
 So an access raised in the first ``clk_reg`` cycle after either reset ends,
 the cycle that begins at edge 1, is always served, never refused. After each
-reset ends the register side copies its register file (``CTRL`` and the
-configuration) to the core before it serves the host, so the first access
-after a reset is acknowledged a few tens of cycles later than usual.
+reset ends the register side copies its register file to the core before it
+serves the host, the five configuration registers first and ``CTRL`` last, so
+that no span opens on a partly copied configuration. The first access after a
+reset is therefore acknowledged a few tens of cycles later than usual.

@@ -39,18 +39,24 @@ The two clocks are asynchronous. ``clk_core`` is twice the 52 MS/s ADC word
 rate and comes from the same source as the capture block's clock.
 
 Each reset port is active low, asserted asynchronously and released through a
-two-stage reset synchronizer (``reset_sync``) in its own domain. In
-``test_mode`` each synchronizer passes its port straight through. Each domain
-also holds a synchronized copy of the other domain's reset, built the same way:
-``core_down`` in ``clk_reg`` and ``reg_down`` in ``clk_core``. These are the
-only reset crossings.
+two-stage reset synchronizer (``reset_sync``) in its own domain. Each domain
+also holds a copy of the other domain's reset (``reset_copy``): ``core_down``
+in ``clk_reg`` and ``reg_down`` in ``clk_core``. The copy's first stage is
+cleared at once by the other domain's port, and its second stage, a plain
+flip-flop, is the only one that samples it. So a copy asserts at the first
+edge of its clock after the port falls and releases as the synchronizer does,
+every flip-flop behind it sees it change at the same edge, and a reset pulse
+shorter than a clock period is still seen. The copies drive logic, never a
+reset pin. In ``test_mode`` the synchronizers and the copies pass their ports
+straight through. These are the only reset crossings.
 
 What each reset does alone:
 
 - ``rst_reg_n`` alone returns the register file to its defaults and drops any
   host access in flight (no ``reg_ack`` is given for it). The core treats the
-  run bit as 0 from the moment ``reg_down`` asserts, finishes a span already in
-  progress with the configuration it captured, and starts no new span. When the
+  run bit as 0 from the ``clk_core`` edge at which ``reg_down`` asserts,
+  finishes a span already in progress with the configuration it captured, and
+  starts no new span. When the
   register side comes up again it first sends its whole register file (the
   defaults) to the core, then serves the host.
 - ``rst_core_n`` alone abandons the span in progress, empties the output FIFO,
@@ -58,8 +64,9 @@ What each reset does alone:
   configuration and its counters, and drives ``m_res_tvalid`` low. Table
   contents are not cleared. While ``core_down`` is asserted the register side
   completes every host access at once with ``reg_rdata`` = 0 and sets the
-  sticky access error. When the core comes up again, the register side first
-  sends its whole register file to the core, then serves the host.
+  sticky access error, except one that is already with the core (below).
+  When the core comes up again, the register side first sends its whole
+  register file to the core, then serves the host.
 
 Release, cycle by cycle. Count the edges of a synchronizer's clock from the
 first one at least a recovery time after the reset port rises. The first
@@ -72,8 +79,9 @@ edge 2.
   3 is accepted in the cycle after it and reaches the word registers at edge
   4, so a word at edge 4 is dropped. It is no restart (the stop detector
   starts out running, not stopped) and is word 1 of readiness.
-- ``core_down``, on ``clk_reg``. It falls just after edge 2. A host request
-  taken at edge 1 or before is still pending at edge 2 and is refused there.
+- ``core_down``, on ``clk_reg``. It rises at the first ``clk_reg`` edge after
+  ``rst_core_n`` falls and falls just after edge 2. A host request taken at
+  edge 1 or before is still pending at edge 2 and is refused there.
   One taken at edge 2 sees ``core_down`` low at edge 3 and waits behind the
   copy of the register file, which ``core_down`` has re-armed.
 - Register side, on ``clk_reg``. The request edge detector is enabled at
@@ -87,8 +95,15 @@ the synchronizers are bypassed and the ADC input registers sample at edge 1.
 
 A host access in flight when a reset arrives has this outcome:
 
-- At a core reset: the access completes with the error bit set and
-  ``reg_rdata`` = 0, and the core never performs it. The core's side of the
+- At a core reset: an access that the core performed before the reset is
+  answered as performed, with its read data. Otherwise it completes with the
+  error bit set and ``reg_rdata`` = 0, and the core has not performed it. The
+  core's ``ack`` has no reset and stays high through the reset until the
+  request falls, so the register side waits three ``clk_reg`` cycles after
+  ``core_down`` asserts for it before it refuses an access that is with the
+  core. An access not yet with the core is refused at once. A table write is
+  performed at the edge at which the macro takes it (Bridge), so it is in the
+  table exactly when the host sees it performed. The core's side of the
   handshake re-arms only after it has seen the request low.
 - At a register-side reset: no ``reg_ack`` is given. The core performs the
   access if its synchronizer had already seen the request, otherwise not.
@@ -111,13 +126,13 @@ synchronizer flip-flops themselves are not reset either, so that after a reset
 on one side they still follow the other side's true level.
 
 The core performs an access in the cycle after it sees the synchronized
-request, then raises ``ack``. Table reads take the SRAM's three-cycle read
-latency before ``ack`` rises. A table write is held until the core sees the
-request fall again, after the register side has taken the answer, so that a
-write refused by a core reset never reaches the table. The cost is a window
-of a few core cycles after ``reg_ack`` in which a core reset loses a table
-write that the host saw accepted. A host that resets the core reloads the
-tables, as it must after a power-up anyway.
+request (the execute cycle), loads the answer word, and raises ``ack`` one
+cycle later. Table reads take the SRAM's three-cycle read latency before the
+answer word loads. A table write goes to the table wrapper's request
+registers in the execute cycle, and ``ack`` rises from those registers at
+the edge at which the macro takes the write. The request registers of the
+two tables have no reset, so a core reset after the execute cycle does not
+stop the write, and one before it stops both the write and ``ack``.
 
 The front end takes ``GRID_STEP`` and ``GRID_START`` from the core copy only
 while no span is in progress, so a forced copy during a span leaves that
@@ -242,9 +257,12 @@ counted.
 
 Because of the filter's reach, the last 11 words before a stop of the stream
 are processed only when the stream resumes, with the new words as their
-neighbours. A sweep that ends just before a stop is therefore closed when the
-stream resumes. The capture block keeps the stream running between sweeps, so
-this happens only when the stream is stopped on purpose.
+neighbours. The first of them is marked when the restart word arrives and
+gives a ``restart`` ahead of its own crossings, so no point taken from a word
+after the stop counts toward a record. A sweep that ends just before a stop
+is therefore closed when the stream resumes, after that ``restart``. The
+capture block keeps the stream running between sweeps, so this happens only
+when the stream is stopped on purpose.
 
 Fractional position. For a point, ``0 <= num < den < 2**15``, and
 
@@ -306,6 +324,9 @@ event              meaning
 A ``start`` while a sweep is open closes that sweep first (span control treats
 it as ``end`` then ``start``). A restart on a first word comes before its
 ``start``; on any other word it comes after that word's points and ``end``.
+A stop gives a second ``restart`` when the stream resumes, ahead of the events
+of the word 11 words before the restart word, the first whose phase takes a
+word from after the stop (Phase tracker).
 A first word issues no points, and a ``tlast`` on a first word, or on a word
 dropped right after it, is ignored, so a sweep always spans at least two
 words. Where a first word carries its own marker and a dropped word before it
@@ -345,7 +366,10 @@ The span is abandoned, and counted, in capture 0, between or capture 1 when:
 - a sweep ends with fewer than 2,048 points;
 - a grid overrun occurs before its record holds 2,048 points;
 - a ``restart`` arrives before the record holds 2,048 points, or between the
-  two sweeps;
+  two sweeps. A stop of the stream gives a ``restart`` ahead of every point
+  taken from a word after it, so the record is judged by the points taken
+  before the stop: a span whose record was not full then is abandoned when
+  the stream resumes, and one whose record was full goes on;
 - the second sweep has state 0 or is not ready.
 
 Abandoning returns every memory to its idle owner. The sweep whose event
@@ -377,7 +401,9 @@ pin is driven by or feeds a flip-flop. A request (``men``, ``wen``, ``addr``,
 ``din``, ``bm``) presented in cycle ``n`` is performed by the macro at the end
 of cycle ``n + 1`` and read data appears on ``dout`` in cycle ``n + 3``, where
 it stays until the next read. The ownership multiplexers sit ahead of the
-wrappers and are steered by span control.
+wrappers and are steered by span control. The two table wrappers' request
+registers have no reset, and each table wrapper gives ``wrote`` in the cycle
+in which its macro takes a write, for the bridge's ``ack``.
 
 Buffers and responses hold complex points, real part in bits 15:0 and
 imaginary part in bits 31:16. Point ``p`` lies in bank ``parity(p)`` at word
@@ -729,7 +755,8 @@ Bridge (``reg_port`` on ``clk_reg``, ``cfg_bridge`` on ``clk_core``)
 ``cfg_bridge`` takes the synchronized request, drives ``bridge_ack`` and the
 answer word ``{err, rdata[31:0]}``, holds the core copy of ``CTRL`` and the
 configuration, the counters, and the bridge's table ports (``tw_*``, ``tp_*``
-with ``wen``, ``din``), which the top steers to the tables while ``idle``.
+with ``wen``, ``din``, and ``wrote`` from each table), which the top steers
+to the tables while ``idle``.
 
 Outline
 -------
