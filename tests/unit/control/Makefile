@@ -12,7 +12,7 @@ MACROS   := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_
 MACRO_LIBS_SLOW := $(addprefix $(SRAM)/lib/,$(addsuffix _slow_1p08V_125C.lib,$(MACROS)))
 
 # SOURCES
-BRIDGE_SOURCES := $(addprefix $(RTL)/,reset_sync.sv sync_cell.sv sram_256x32.sv sram_256x16.sv \
+BRIDGE_SOURCES := $(addprefix $(RTL)/,reset_sync.sv reset_copy.sv sync_cell.sv sram_256x32.sv sram_256x16.sv \
                   reg_port.sv cfg_bridge.sv)
 SPAN_SOURCES   := $(addprefix $(RTL)/,span_control.sv record_writer.sv)
 TOP_SOURCES    := $(RTL)/jones_pkg.sv $(filter-out $(RTL)/jones_pkg.sv,$(wildcard $(RTL)/*.sv))

@@ -53,8 +53,8 @@ module bridge_tb;
 
   reset_sync u_core_reset (.clk(clk_core), .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_rst_n));
   reset_sync u_reg_reset  (.clk(clk_reg),  .rst_in_n(rst_reg_n),  .test_mode(1'b0), .rst_out_n(reg_rst_n));
-  reset_sync u_core_down  (.clk(clk_reg),  .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_up_reg_n));
-  reset_sync u_reg_down   (.clk(clk_core), .rst_in_n(rst_reg_n),  .test_mode(1'b0), .rst_out_n(reg_up_core_n));
+  reset_copy u_core_down  (.clk(clk_reg),  .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_up_reg_n));
+  reset_copy u_reg_down   (.clk(clk_core), .rst_in_n(rst_reg_n),  .test_mode(1'b0), .rst_out_n(reg_up_core_n));
 
   assign core_down = !core_up_reg_n;
   assign reg_down  = !reg_up_core_n;
@@ -105,11 +105,13 @@ module bridge_tb;
   logic [7:0]  tw_addr;
   logic [31:0] tw_din;
   logic [31:0] tw_dout;
+  logic        tw_wrote;
   logic        tp_men;
   logic        tp_wen;
   logic [7:0]  tp_addr;
   logic [15:0] tp_din;
   logic [15:0] tp_dout;
+  logic        tp_wrote;
 
   assign idle = !run && !span_busy;
 
@@ -144,21 +146,23 @@ module bridge_tb;
     .tw_addr        (tw_addr),
     .tw_din         (tw_din),
     .tw_dout        (tw_dout),
+    .tw_wrote       (tw_wrote),
     .tp_men         (tp_men),
     .tp_wen         (tp_wen),
     .tp_addr        (tp_addr),
     .tp_din         (tp_din),
-    .tp_dout        (tp_dout)
+    .tp_dout        (tp_dout),
+    .tp_wrote       (tp_wrote)
   );
 
-  sram_256x32 u_twiddle (
-    .clk(clk_core), .rst_n(core_rst_n), .men(tw_men), .wen(tw_wen), .addr(tw_addr),
-    .din(tw_din), .bm('1), .dout(tw_dout)
+  sram_256x32 #(.BIT_MASK(1'b0)) u_twiddle (
+    .clk(clk_core), .men(tw_men), .wen(tw_wen), .addr(tw_addr),
+    .din(tw_din), .bm('1), .dout(tw_dout), .wrote(tw_wrote)
   );
 
-  sram_256x16 u_taper (
-    .clk(clk_core), .rst_n(core_rst_n), .men(tp_men), .wen(tp_wen), .addr(tp_addr),
-    .din(tp_din), .bm('1), .dout(tp_dout)
+  sram_256x16 #(.BIT_MASK(1'b0)) u_taper (
+    .clk(clk_core), .men(tp_men), .wen(tp_wen), .addr(tp_addr),
+    .din(tp_din), .bm('1), .dout(tp_dout), .wrote(tp_wrote)
   );
 
   // RESULT KEEPING
