@@ -646,6 +646,7 @@ module bridge_tb;
     section = "Register reset alone in every phase of a handshake";
     for (int phase = 0; phase < 16; phase++) begin
       logic [31:0] value;
+      realtime     reset_start;
       value = $urandom;
       write_config(32'h0003_0000, 32'h0000_2000, 32'd5, 32'd11, 32'd7);
       if (phase % 2 == 0) begin
@@ -657,9 +658,12 @@ module bridge_tb;
           repeat (phase) @(negedge clk_reg);
           #(phase * 2.3);
           rst_reg_n = 1'b0;
+          reset_start = $realtime;
+          @(posedge clk_core);
           #0.1;
-          expect_true($sformatf("phase %0d: RUN low once reg_down asserts", phase), run === 1'b0);
-          #(40.0 * (1 + phase % 4));
+          expect_true($sformatf("phase %0d: reg_down and RUN low from the first core edge of the reset", phase),
+                      reg_down === 1'b1 && run === 1'b0);
+          #(40.0 * (1 + phase % 4) - ($realtime - reset_start));
           rst_reg_n = 1'b1;
         end
       join
