@@ -261,6 +261,20 @@ module bridge_tb;
     end
   end
 
+  // When the core last took an access: bridge_ack rising for a register, the
+  // table's request register for a table write. bridge_ack has no reset and
+  // a table's request register neither, so either outlasts a later core reset.
+  realtime core_ack_time = 0;
+  realtime table_take_time = 0;
+
+  always @(posedge bridge_ack) begin
+    core_ack_time = $realtime;
+  end
+
+  always @(posedge tw_wrote or posedge tp_wrote) begin
+    table_take_time = $realtime;
+  end
+
   // HOST ACCESSES
   // An access stops waiting when reg_ack comes, when the register reset
   // asserts, or after ACK_LIMIT cycles.
@@ -556,6 +570,8 @@ module bridge_tb;
       realtime     ack_time;
       realtime     reset_time;
       realtime     reset_end_time;
+      realtime     take_time;
+      bit          taken;
       value    = $urandom;
       to_table = phase % 2;
       addr     = to_table ? 10'h100 + 10'(phase) : GRID_STEP;
@@ -576,9 +592,15 @@ module bridge_tb;
         end
       join
       expect_true($sformatf("phase %0d: access answered across a core reset", phase), last_acked);
+      take_time = to_table ? table_take_time : core_ack_time;
+      taken     = take_time > request_time && take_time < reset_time;
       access(1'b0, STATUS, 32'd0);
-      if (reset_time > request_time && reset_time < ack_time - 2 * REG_HALF) begin
+      if (reset_time > request_time && reset_time < ack_time - 2 * REG_HALF && !taken) begin
         expect_true($sformatf("phase %0d: error for an access cut by a core reset", phase), last_rdata[1]);
+      end
+      if (taken) begin
+        expect_true($sformatf("phase %0d: no error for an access the core took before the reset", phase),
+                    !last_rdata[1]);
       end
       if (reset_time >= ack_time || reset_end_time + 6 * REG_HALF < request_time) begin
         expect_true($sformatf("phase %0d: no error for an access clear of the core reset", phase),
@@ -603,6 +625,10 @@ module bridge_tb;
       check_config();
       read_expect(CTRL, 32'd0);
       access(1'b0, addr, 32'd0);
+      if (to_table) begin
+        expect_equal($sformatf("phase %0d: table as the host saw the write", phase),
+                     last_rdata, {16'd0, taper_image[phase]});
+      end
       taper_image[phase] = last_rdata[15:0];
     end
 
