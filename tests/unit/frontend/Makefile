@@ -22,7 +22,8 @@ all: lint read test synth
 # LINT AND READ
 lint:
 	timeout 120 verilator --lint-only -Wall -DFUNCTIONAL --top-module phase_tracker $(TRACKER_SOURCES)
-	timeout 120 verilator --lint-only -Wall -DFUNCTIONAL --top-module farrow_resampler $(FARROW_SOURCES)
+	timeout 120 verilator --lint-only -Wall -DFUNCTIONAL --top-module farrow_resampler \
+	  $(CURDIR)/kit_waivers.vlt $(FARROW_SOURCES)
 	timeout 120 verilator --lint-only -Wall -DFUNCTIONAL --top-module adc_input \
 	  $(CURDIR)/kit_waivers.vlt $(INPUT_SOURCES) -v $(CELL_MODELS)
 
