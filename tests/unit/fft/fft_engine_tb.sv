@@ -130,24 +130,24 @@ module fft_engine_tb;
 
   sram_256x32 u_twiddle (
     .clk   (clk),
-    .rst_n (rst_n),
     .men   (tw_men),
     .wen   (1'b0),
     .addr  (tw_addr),
     .din   (32'd0),
     .bm    (32'hffff_ffff),
-    .dout  (tw_dout)
+    .dout  (tw_dout),
+    .wrote ()
   );
 
   sram_256x16 u_taper (
     .clk   (clk),
-    .rst_n (rst_n),
     .men   (tp_men),
     .wen   (1'b0),
     .addr  (tp_addr),
     .din   (16'd0),
     .bm    (16'hffff),
-    .dout  (tp_dout)
+    .dout  (tp_dout),
+    .wrote ()
   );
 
   // VECTORS

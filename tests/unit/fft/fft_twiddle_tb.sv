@@ -23,13 +23,13 @@ module fft_twiddle_tb;
 
   sram_256x32 u_table (
     .clk   (clk),
-    .rst_n (rst_n),
     .men   (tw_men),
     .wen   (1'b0),
     .addr  (tw_addr),
     .din   (32'd0),
     .bm    (32'hffff_ffff),
-    .dout  (tw_dout)
+    .dout  (tw_dout),
+    .wrote ()
   );
 
   fft_twiddle u_dut (
