@@ -792,6 +792,17 @@ module bridge_tb;
     read_expect(STATUS, 32'h1);
     check_config();
 
+    section = "Short core reset while the forced copy runs";
+    write_config(32'h0000_1234, 32'h0000_5678, 32'd9, 32'd99, 32'd17);
+    for (int offset = 0; offset < 64; offset++) begin
+      core_reset(200.0);
+      wait (u_reg_port.forced_pending && bridge_req);
+      #(13.0 * offset);
+      core_reset(3.0);
+      wait_forced_copy();
+      check_config();
+    end
+
     $display("bridge_tb: %0d checks, %0d failed", checks, errors);
     if (errors != 0) begin
       $error("bridge_tb failed");
