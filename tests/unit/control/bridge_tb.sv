@@ -53,8 +53,8 @@ module bridge_tb;
 
   reset_sync u_core_reset (.clk(clk_core), .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_rst_n));
   reset_sync u_reg_reset  (.clk(clk_reg),  .rst_in_n(rst_reg_n),  .test_mode(1'b0), .rst_out_n(reg_rst_n));
-  reset_sync u_core_down  (.clk(clk_reg),  .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_up_reg_n));
-  reset_sync u_reg_down   (.clk(clk_core), .rst_in_n(rst_reg_n),  .test_mode(1'b0), .rst_out_n(reg_up_core_n));
+  reset_copy u_core_down  (.clk(clk_reg),  .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_up_reg_n));
+  reset_copy u_reg_down   (.clk(clk_core), .rst_in_n(rst_reg_n),  .test_mode(1'b0), .rst_out_n(reg_up_core_n));
 
   assign core_down = !core_up_reg_n;
   assign reg_down  = !reg_up_core_n;
@@ -105,11 +105,13 @@ module bridge_tb;
   logic [7:0]  tw_addr;
   logic [31:0] tw_din;
   logic [31:0] tw_dout;
+  logic        tw_wrote;
   logic        tp_men;
   logic        tp_wen;
   logic [7:0]  tp_addr;
   logic [15:0] tp_din;
   logic [15:0] tp_dout;
+  logic        tp_wrote;
 
   assign idle = !run && !span_busy;
 
@@ -144,21 +146,23 @@ module bridge_tb;
     .tw_addr        (tw_addr),
     .tw_din         (tw_din),
     .tw_dout        (tw_dout),
+    .tw_wrote       (tw_wrote),
     .tp_men         (tp_men),
     .tp_wen         (tp_wen),
     .tp_addr        (tp_addr),
     .tp_din         (tp_din),
-    .tp_dout        (tp_dout)
+    .tp_dout        (tp_dout),
+    .tp_wrote       (tp_wrote)
   );
 
-  sram_256x32 u_twiddle (
-    .clk(clk_core), .rst_n(core_rst_n), .men(tw_men), .wen(tw_wen), .addr(tw_addr),
-    .din(tw_din), .bm('1), .dout(tw_dout)
+  sram_256x32 #(.BIT_MASK(1'b0)) u_twiddle (
+    .clk(clk_core), .men(tw_men), .wen(tw_wen), .addr(tw_addr),
+    .din(tw_din), .bm('1), .dout(tw_dout), .wrote(tw_wrote)
   );
 
-  sram_256x16 u_taper (
-    .clk(clk_core), .rst_n(core_rst_n), .men(tp_men), .wen(tp_wen), .addr(tp_addr),
-    .din(tp_din), .bm('1), .dout(tp_dout)
+  sram_256x16 #(.BIT_MASK(1'b0)) u_taper (
+    .clk(clk_core), .men(tp_men), .wen(tp_wen), .addr(tp_addr),
+    .din(tp_din), .bm('1), .dout(tp_dout), .wrote(tp_wrote)
   );
 
   // RESULT KEEPING
@@ -255,6 +259,20 @@ module bridge_tb;
         end
       end
     end
+  end
+
+  // When the core last took an access: bridge_ack rising for a register, the
+  // table's request register for a table write. bridge_ack has no reset and
+  // a table's request register neither, so either outlasts a later core reset.
+  realtime core_ack_time = 0;
+  realtime table_take_time = 0;
+
+  always @(posedge bridge_ack) begin
+    core_ack_time = $realtime;
+  end
+
+  always @(posedge tw_wrote or posedge tp_wrote) begin
+    table_take_time = $realtime;
   end
 
   // HOST ACCESSES
@@ -552,6 +570,8 @@ module bridge_tb;
       realtime     ack_time;
       realtime     reset_time;
       realtime     reset_end_time;
+      realtime     take_time;
+      bit          taken;
       value    = $urandom;
       to_table = phase % 2;
       addr     = to_table ? 10'h100 + 10'(phase) : GRID_STEP;
@@ -572,9 +592,15 @@ module bridge_tb;
         end
       join
       expect_true($sformatf("phase %0d: access answered across a core reset", phase), last_acked);
+      take_time = to_table ? table_take_time : core_ack_time;
+      taken     = take_time > request_time && take_time < reset_time;
       access(1'b0, STATUS, 32'd0);
-      if (reset_time > request_time && reset_time < ack_time - 2 * REG_HALF) begin
+      if (reset_time > request_time && reset_time < ack_time - 2 * REG_HALF && !taken) begin
         expect_true($sformatf("phase %0d: error for an access cut by a core reset", phase), last_rdata[1]);
+      end
+      if (taken) begin
+        expect_true($sformatf("phase %0d: no error for an access the core took before the reset", phase),
+                    !last_rdata[1]);
       end
       if (reset_time >= ack_time || reset_end_time + 6 * REG_HALF < request_time) begin
         expect_true($sformatf("phase %0d: no error for an access clear of the core reset", phase),
@@ -599,6 +625,10 @@ module bridge_tb;
       check_config();
       read_expect(CTRL, 32'd0);
       access(1'b0, addr, 32'd0);
+      if (to_table) begin
+        expect_equal($sformatf("phase %0d: table as the host saw the write", phase),
+                     last_rdata, {16'd0, taper_image[phase]});
+      end
       taper_image[phase] = last_rdata[15:0];
     end
 
@@ -642,6 +672,7 @@ module bridge_tb;
     section = "Register reset alone in every phase of a handshake";
     for (int phase = 0; phase < 16; phase++) begin
       logic [31:0] value;
+      realtime     reset_start;
       value = $urandom;
       write_config(32'h0003_0000, 32'h0000_2000, 32'd5, 32'd11, 32'd7);
       if (phase % 2 == 0) begin
@@ -653,9 +684,12 @@ module bridge_tb;
           repeat (phase) @(negedge clk_reg);
           #(phase * 2.3);
           rst_reg_n = 1'b0;
+          reset_start = $realtime;
+          @(posedge clk_core);
           #0.1;
-          expect_true($sformatf("phase %0d: RUN low once reg_down asserts", phase), run === 1'b0);
-          #(40.0 * (1 + phase % 4));
+          expect_true($sformatf("phase %0d: reg_down and RUN low from the first core edge of the reset", phase),
+                      reg_down === 1'b1 && run === 1'b0);
+          #(40.0 * (1 + phase % 4) - ($realtime - reset_start));
           rst_reg_n = 1'b1;
         end
       join
@@ -757,6 +791,17 @@ module bridge_tb;
     settle();
     read_expect(STATUS, 32'h1);
     check_config();
+
+    section = "Short core reset while the forced copy runs";
+    write_config(32'h0000_1234, 32'h0000_5678, 32'd9, 32'd99, 32'd17);
+    for (int offset = 0; offset < 64; offset++) begin
+      core_reset(200.0);
+      wait (u_reg_port.forced_pending && bridge_req);
+      #(13.0 * offset);
+      core_reset(3.0);
+      wait_forced_copy();
+      check_config();
+    end
 
     $display("bridge_tb: %0d checks, %0d failed", checks, errors);
     if (errors != 0) begin
