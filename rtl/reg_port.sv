@@ -136,30 +136,36 @@ module reg_port (
   end
 
   // TRANSFER SEQUENCE
-  // A transfer that the core has taken when a core reset arrives is not
-  // dropped at once: the core holds its ack through the reset if it had
-  // performed the access, so the transfer waits three cycles more for the
-  // ack before it is refused.
+  // A transfer that is with the core when a core reset arrives is not
+  // dropped at once. The core holds its ack through the reset if it had
+  // performed the access, and after a reset of a few ns it may still take a
+  // request raised at the edge at which core_down rose. So the transfer
+  // waits six cycles for the ack before it is refused, longer than either
+  // ack takes. A forced transfer that met a core reset is sent again.
+  localparam logic [2:0] DOWN_WAIT = 3'd6;
+
   logic       xfer_done;
   logic       xfer_refused;
+  logic       xfer_met_reset;
   logic       host_done;
   logic       host_in_flight;
-  logic [1:0] down_wait;
+  logic [2:0] down_wait;
   logic       status_read;
 
   assign xfer_done      = xfer_state == XFER_WAIT && ack_sync;
-  assign xfer_refused   = xfer_state == XFER_WAIT && !ack_sync && down_wait == 2'd3;
+  assign xfer_refused   = xfer_state == XFER_WAIT && !ack_sync && down_wait == DOWN_WAIT;
+  assign xfer_met_reset = core_down || down_wait != 3'd0;
   assign host_done      = xfer_done && !req_forced;
   assign host_in_flight = xfer_state == XFER_WAIT && !req_forced;
   assign status_read    = !reg_we && reg_addr == ADDR_STATUS;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      down_wait <= 2'd0;
+      down_wait <= 3'd0;
     end else if (xfer_state != XFER_WAIT || ack_sync) begin
-      down_wait <= 2'd0;
-    end else if (core_down || down_wait != 2'd0) begin
-      down_wait <= down_wait + 2'd1;
+      down_wait <= 3'd0;
+    end else if (core_down || down_wait != 3'd0) begin
+      down_wait <= down_wait + 3'd1;
     end
   end
 
@@ -189,7 +195,7 @@ module reg_port (
             bridge_req <= 1'b0;
             xfer_state <= XFER_IDLE;
           end
-          if (xfer_done && req_forced) begin
+          if (xfer_done && req_forced && !xfer_met_reset) begin
             if (forced_index == LAST_FORCED) begin
               forced_pending <= 1'b0;
             end

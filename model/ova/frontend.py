@@ -136,10 +136,16 @@ class FrontEnd:
         # The first word whose phase takes a word from after a stop gives a
         # restart ahead of its own events. Restart words in the first 11
         # words after a reset mark words before word 0, so theirs come first.
+        # Right after a restart word that is no first word, both restarts
+        # fall in one cycle and give one event.
         stopped = [0] * len(self.accepted)
         for r, word in enumerate(self.accepted):
             if word.restart:
                 stopped[max(r - HILBERT_REACH, 0)] += 1
+        for w in range(1, len(self.accepted)):
+            previous = self.accepted[w - 1]
+            if stopped[w] and previous.restart and not previous.first:
+                stopped[w] -= 1
 
         accumulated = 0
         grid = 0

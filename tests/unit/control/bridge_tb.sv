@@ -592,14 +592,17 @@ module bridge_tb;
         end
       join
       expect_true($sformatf("phase %0d: access answered across a core reset", phase), last_acked);
+      // A request raised at the edge at which core_down rises may be taken by
+      // the core once a short reset is over; it is then answered as done
       take_time = to_table ? table_take_time : core_ack_time;
-      taken     = take_time > request_time && take_time < reset_time;
+      taken     = (take_time > request_time && take_time < reset_time)
+               || (take_time > reset_end_time && take_time < ack_time);
       access(1'b0, STATUS, 32'd0);
       if (reset_time > request_time && reset_time < ack_time - 2 * REG_HALF && !taken) begin
         expect_true($sformatf("phase %0d: error for an access cut by a core reset", phase), last_rdata[1]);
       end
       if (taken) begin
-        expect_true($sformatf("phase %0d: no error for an access the core took before the reset", phase),
+        expect_true($sformatf("phase %0d: no error for an access the core took", phase),
                     !last_rdata[1]);
       end
       if (reset_time >= ack_time || reset_end_time + 6 * REG_HALF < request_time) begin
