@@ -32,7 +32,7 @@ GDS_ARGS     := --map $(PLATFORM_DIR)/sg13g2.map \
                 --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                 $(SRAMS:%=--gds $(KIT_DIR)/sg13g2_sram/gds/%.gds)
 
-.PHONY: route eco gds scan-shift reset-x clock-report backend-checks \
+.PHONY: route eco gds scan-shift reset-x clock-report check-reset-crossings check-reset-crossings-synth backend-checks \
         $(foreach r,$(PNR_REVISIONS),route-$(r) eco-$(r) backend-checks-$(r))
 
 .PRECIOUS: $(ROUTE_BUILD)/%.odb $(ROUTE_BUILD)/%.sha
@@ -132,6 +132,24 @@ clock-report: $(ROUTE_BUILD)/final.def scripts/clock_report.tcl
 	    > $(CHECK_BUILD)/clock_report.log 2>&1 || { tail -20 $(CHECK_BUILD)/clock_report.log; exit 1; }
 	@cat $(CHECK_BUILD)/clock_report.txt
 
+# RESET CROSSINGS
+# A flip-flop cleared by the other domain's reset port may be sampled by one
+# flip-flop only, on the level's synthesized and routed netlists. The RTL has
+# two such copies (core_down and reg_down), and a count that differs fails.
+RESET_CROSSINGS = python3 scripts/check_reset_crossings.py --expect-copies 2 --liberty $(CELL_LIBERTY) \
+                  $(SRAMS:%=--liberty $(KIT_DIR)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+
+check-reset-crossings-synth:
+	@mkdir -p $(CHECK_BUILD)
+	$(RESET_CROSSINGS) $(LEVEL_NETLIST) > $(CHECK_BUILD)/reset_crossings_synth.txt \
+	    || { cat $(CHECK_BUILD)/reset_crossings_synth.txt; exit 1; }
+	@cat $(CHECK_BUILD)/reset_crossings_synth.txt
+
+check-reset-crossings: check-reset-crossings-synth $(ROUTE_BUILD)/final.def
+	$(RESET_CROSSINGS) $(ROUTE_BUILD)/final.v > $(CHECK_BUILD)/reset_crossings_routed.txt \
+	    || { cat $(CHECK_BUILD)/reset_crossings_routed.txt; exit 1; }
+	@cat $(CHECK_BUILD)/reset_crossings_routed.txt
+
 backend-checks: scan-shift reset-x clock-report $(if $(ECO),eco-clock-sinks)
 $(PNR_REVISIONS:%=backend-checks-%): backend-checks-%:
 	$(MAKE) ROUTE_REV=$* backend-checks
@@ -187,6 +205,7 @@ layout-checks: $(ROUTE_BUILD)/final.gds
 	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-$(ECO),$(if $(GRADE_LEVEL),$(MAKE) ROUTE_REV=$(ROUTE_REV) compare-pins-g114,$(if $(filter revb,$(ROUTE_REV)),$(MAKE) compare-pins)))
 	$(if $(ECO),$(MAKE) ROUTE_REV=$(ROUTE_REV) check-frozen-except-$(ECO),$(if $(GRADE_LEVEL),,$(MAKE) ROUTE_REV=$(ROUTE_REV) check-release-def))
 	$(MAKE) backend-checks
+	$(MAKE) check-reset-crossings
 	$(MAKE) check-views
 	$(MAKE) check-models-$(LEVEL)
 
