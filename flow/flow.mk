@@ -96,7 +96,8 @@ test-flow-checks: $(SYNTH_NETLIST)
 
 # CI
 # Synthesis, both revisions placed, the placed netlist's proof, the early
-# sign-off, the floorplan checks and the flow's own fault tests
+# sign-off, the floorplan checks, the flow's own fault tests and the reset
+# crossings of both synthesized netlists
 ci-flow:
 	PNR_PREFIX=$(PNR_PREFIX) PNR_THREADS=$(PNR_THREADS) scripts/ci_flow.sh
 

@@ -62,7 +62,9 @@ part layout_checks side_by_side \
     "check_floorplan=$make ${make_words[*]} check-floorplan check-floorplan-base-g114 check-floorplan-revb-g114" \
     "compare_pins=$make ${make_words[*]} compare-pins" \
     "compare_pins_g114=$make ${make_words[*]} compare-pins-g114-placed" \
-    "flow_checks=$make ${make_words[*]} test-flow-checks"
+    "flow_checks=$make ${make_words[*]} test-flow-checks" \
+    "reset_crossings=$make ${make_words[*]} check-reset-crossings-synth" \
+    "reset_crossings_g114=$make ${make_words[*]} ROUTE_REV=base_g114 PNR_NETLIST=build/g114/synth/ova_rx.v check-reset-crossings-synth"
 
 # SUMMARY
 echo
