@@ -362,6 +362,16 @@ did not produce the figure.
      - -
      - -
      - ``route_g114.rst``
+   * - reset crossings before and after the mend of the reset copies
+     - 48,341 and 48,378 cells
+     - routed, all six levels after the mend
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``reset_crossings.rst``
 
 The CI placements differ from the first ones by ``repair_timing
 -skip_pin_swap``, without which the proof of the placed netlist against the
@@ -419,3 +429,8 @@ equal to release 1.1's.
 The release run of ``signoff_7.rst`` rebuilt the same six layouts byte for
 byte; its slacks and areas are sign-off's on the grade levels (base, second
 revision) at 8.741 ns, and its 1.x figures equal release 1.1's.
+
+The reset crossing row is the gate-level check of the copies of each
+domain's reset in the other domain. Before the mend (321333d) 183 and 206
+flip-flops sampled the two copies, and after it (1e5702a) one each, on the
+synthesized and routed netlists alike. It has no timing figures.
