@@ -69,7 +69,7 @@ def parse_liberty(path):
         return tokens[position - 1][1]
 
     while position < len(tokens):
-        kind, value = tokens[position]
+        kind = tokens[position][0]
         if kind == "}":
             if len(stack) == 1:
                 raise CheckError(f"{path}: unbalanced '}}'")

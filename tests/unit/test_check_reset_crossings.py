@@ -121,7 +121,8 @@ class CheckResetCrossingsTest(unittest.TestCase):
                           "first/CLK is clocked through sg13g2_nand2_1 gate")
 
     def test_no_flip_flops(self):
-        text = HEAD.split("  sg13g2_dfrbpq_1")[0] + "  sg13g2_nand2_1 gate (.A(din), .B(high), .Y(dout[0]));\nendmodule\n"
+        text = HEAD.split("  sg13g2_dfrbpq_1")[0]
+        text += "  sg13g2_nand2_1 gate (.A(din), .B(high), .Y(dout[0]));\nendmodule\n"
         self.assert_fails(text, "error: no flip-flops")
 
     def test_unreadable_netlist(self):
