@@ -95,16 +95,20 @@ the synchronizers are bypassed and the ADC input registers sample at edge 1.
 
 A host access in flight when a reset arrives has this outcome:
 
-- At a core reset: an access that the core performed before the reset is
-  answered as performed, with its read data. Otherwise it completes with the
-  error bit set and ``reg_rdata`` = 0, and the core has not performed it. The
+- At a core reset: an access that the core performs is answered as
+  performed, with its read data. Otherwise it completes with the error bit set
+  and ``reg_rdata`` = 0, and the core has not performed it. The core performs
+  an access that it took before the reset, and after a reset of a few ns it
+  can still take a request raised at the edge at which ``core_down`` rose. The
   core's ``ack`` has no reset and stays high through the reset until the
-  request falls, so the register side waits three ``clk_reg`` cycles after
-  ``core_down`` asserts for it before it refuses an access that is with the
-  core. An access not yet with the core is refused at once. A table write is
-  performed at the edge at which the macro takes it (Bridge), so it is in the
-  table exactly when the host sees it performed. The core's side of the
-  handshake re-arms only after it has seen the request low.
+  request falls, so the register side waits six ``clk_reg`` cycles after
+  ``core_down`` asserts for it, longer than either ``ack`` takes, before it
+  refuses an access that is with the core. An access not yet with the core is
+  refused at once. A table write is performed at the edge at which the macro
+  takes it (Bridge), so it is in the table exactly when the host sees it
+  performed. A forced transfer that meets a core reset is sent again with the
+  rest of the copy. The core's side of the handshake re-arms only after it has
+  seen the request low.
 - At a register-side reset: no ``reg_ack`` is given. The core performs the
   access if its synchronizer had already seen the request, otherwise not.
   Configuration writes are then overwritten by the defaults that the register
