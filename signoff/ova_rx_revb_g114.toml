@@ -94,7 +94,8 @@ reason = "padding bits of the ADC word, zero by the interface and read by nothin
 top = "ova_rx_xbench"
 files = ["tests/extra/ova_rx_xbench.sv"]
 inc = ["tests/extra"]
-plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle", "+test=back_to_back"]
+plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle", "+test=back_to_back",
+            "+test=reset_write"]
 timescale = "1ns/1ps"
 
 # POWER

@@ -39,6 +39,10 @@ WAIT_WORDS = 20                        # beyond the Hilbert and Farrow reach of 
 SPAN_WORDS = 4 * RECORD_POINTS
 HALF, QUARTER = 1 << 14, 1 << 13
 
+# Core resets around table writes, timed from the edge that shows reg_ack
+# or from the rise of reg_req
+FROM_ACK, FROM_REQUEST = 0, 1
+
 
 def adc(value):
     return max(-8191, min(8191, int(math.floor(value + 0.5))))
@@ -280,6 +284,7 @@ class Run:
         self.spans = []
         self.counters = []
         self.notes = []
+        self.trials = []                  # table writes around core resets
 
 
 def padded_taper(first):
@@ -430,6 +435,35 @@ def back_to_back_run():
     return run
 
 
+def core_reset_run():
+    """Table writes with a core reset after their reg_ack, or while in flight.
+
+    The standard tables are loaded. Each trial writes one entry of its own,
+    and the bench times a core reset from the edge at which it sees reg_ack
+    (FROM_ACK) or from the rise of reg_req (FROM_REQUEST).
+    """
+    run = Run("reset_write", 0x2000, 0, 2048, 256, taper_table(256), twiddle_table())
+    old = run.config.taper_words + run.config.twiddle_words
+    rng = random.Random(5)
+    timing = [(FROM_ACK, 4000 * k, 120000) for k in range(16)]
+    timing += [(FROM_ACK, 1500 + 3800 * k, 500 + 500 * (k % 6)) for k in range(16)]
+    timing += [(FROM_REQUEST, 11000 + 20000 * k, 120000) for k in range(31)]
+    timing += [(FROM_REQUEST, 24000 + 40000 * k, 1000 + 500 * (k % 5)) for k in range(12)]
+    entries = [0x02B] + rng.sample([i for i in range(512) if i != 0x02B], len(timing) - 1)
+    for number, ((start, delay, low), entry) in enumerate(zip(timing, entries)):
+        if number == 0:
+            value = 0xE6BA
+        else:
+            bits = 16 if entry < 256 else 32
+            value = rng.randrange(1 << bits)
+            while value == old[entry]:
+                value = rng.randrange(1 << bits)
+        run.trials.append((0x100 + entry, value, start, delay, low))
+    run.notes.append("%d trials, first: entry 0x%03x 0x%08x over 0x%08x"
+                     % (len(run.trials), run.trials[0][0], run.trials[0][1], old[entries[0]]))
+    return run
+
+
 # MODEL
 
 def front_end(run, check_lag=HILBERT_REACH):
@@ -558,8 +592,10 @@ def sv_ints(name, values):
 
 
 def write_vectors(runs, path):
-    sets, pieces, segments, spans = [], [], [], []
+    sets, pieces, segments, spans, trials = [], [], [], [], []
     for run in runs:
+        run.trial_first = len(trials)
+        trials += run.trials
         offset = len(sets)
         sets += run.stream.sets
         run.segment_first = len(segments)
@@ -587,6 +623,8 @@ def write_vectors(runs, path):
     lines += sv_array("RUN_GATE_START", 32, [run.config.gate_start for run in runs])
     lines += sv_array("RUN_GATE_WIDTH", 32, [run.config.gate_width for run in runs])
     lines += sv_array("RUN_TAPER_LEN", 32, [run.config.taper_len for run in runs])
+    lines += sv_ints("RUN_TRIAL_FIRST", [run.trial_first for run in runs])
+    lines += sv_ints("RUN_TRIALS", [len(run.trials) for run in runs])
     lines += [""]
     lines += ["  // TABLES, 256 ENTRIES A RUN"]
     lines += sv_array("TAPER", 16, sum((run.config.taper_words for run in runs), []))
@@ -611,6 +649,14 @@ def write_vectors(runs, path):
                          ("SKIPPED", 4), ("ABANDONED", 5), ("SPANS", 6), ("OVERRUNS", 7)):
         lines += sv_ints("SEGMENT_%s" % field, [s[index] for s in segments])
     lines += [""]
+    lines += ["  // TABLE WRITES AROUND A CORE RESET: ADDRESS, DATA, RESET TIMED FROM THE EDGE"]
+    lines += ["  // THAT SHOWS REG_ACK (0) OR FROM THE RISE OF REG_REQ (1), DELAY AND LOW TIME"]
+    lines += ["  localparam int TRIALS = %d;" % len(trials)]
+    lines += sv_array("TRIAL_ADDR", 10, [t[0] for t in trials])
+    lines += sv_array("TRIAL_DATA", 32, [t[1] for t in trials])
+    for field, index in (("FROM", 2), ("DELAY_PS", 3), ("LOW_PS", 4)):
+        lines += sv_ints("TRIAL_%s" % field, [t[index] for t in trials])
+    lines += [""]
     lines += ["  // RESULT WORDS OF EACH SPAN: TLAST, TUSER, TDATA"]
     lines += ["  localparam int SPANS = %d;" % len(spans)]
     lines += sv_array("EXPECT", 67, [(tlast << 66) | (tuser << 64) | tdata
@@ -632,7 +678,8 @@ def main():
             imag_run("imag_odd", 333, (7000, 6000, 7000, 7000), imag_mutants_1),
             short_capture_run(),
             twiddle_run(),
-            back_to_back_run()]
+            back_to_back_run(),
+            core_reset_run()]
     for run in runs:
         expect_run(run)
         for words, exponents, sweep_0, sweep_1 in run.spans:

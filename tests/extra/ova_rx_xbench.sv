@@ -1,4 +1,5 @@
-// Added testbench of ova_rx for block shifts, short second sweeps and loaded twiddle tables.
+// Added testbench of ova_rx for block shifts, short second sweeps, loaded twiddle tables and
+// table writes around a core reset.
 `timescale 1ns / 1ps
 
 module ova_rx_xbench;
@@ -332,6 +333,135 @@ module ova_rx_xbench;
     expect_read(ADDR_DROPPED, 32'h0, $sformatf("segment %0d: DROPPED", segment));
   endtask
 
+  // CORE RESETS AROUND TABLE WRITES
+  // An access answered without ACCESS_ERR has been performed, one refused
+  // by a core reset has not, and a core reset clears no table. Each trial
+  // writes an entry of its own and lets a core reset fall a set time after
+  // the edge at which reg_ack shows (FROM_ACK) or after reg_req rises
+  // (FROM_REQUEST). Once the core is up and the register side has copied
+  // its file, STATUS says whether the write was refused, and the entry must
+  // hold the new value or the old one accordingly. A write acknowledged
+  // before the reset fell must be performed and leave ACCESS_ERR clear.
+  localparam int FROM_ACK     = 0;
+  localparam int FROM_REQUEST = 1;
+  localparam int COPY_CYCLES  = 120;         // clk_reg cycles after the reset for the register file's copy
+
+  logic [31:0] table_now [512];              // what each taper and twiddle entry must hold
+  bit          reset_done;
+  real         reset_fell_ns;
+
+  task automatic core_reset_pulse(input real delay_ns, input real low_ns);
+    #(delay_ns);
+    rst_core_n    = 1'b0;
+    reset_fell_ns = $realtime;
+    #(low_ns);
+    rst_core_n = 1'b1;
+    reset_done = 1'b1;
+  endtask
+
+  function automatic string entry_name(input logic [9:0] address);
+    string table_name;
+    table_name = "taper";
+    if (address >= ADDR_TWIDDLE) table_name = "twiddle";
+    return $sformatf("%s entry 0x%03h", table_name, address);
+  endfunction
+
+  // outcomes: writes acknowledged before the reset fell, writes in flight
+  // performed, writes in flight refused
+  int    trial_outcomes [3];
+  string trials_refused;
+
+  task automatic reset_trial(input int trial);
+    logic [9:0]  address;
+    logic [31:0] value, old_value, status, expected, read_value;
+    real         delay_ns, low_ns, ack_ns;
+    bit          acked, acked_first;
+    string       what;
+    int          number;
+    number    = trial - RUN_TRIAL_FIRST[run];
+    address   = TRIAL_ADDR[trial];
+    value     = TRIAL_DATA[trial];
+    old_value = table_now[address - ADDR_TAPER];
+    delay_ns  = TRIAL_DELAY_PS[trial] / 1000.0;
+    low_ns    = TRIAL_LOW_PS[trial] / 1000.0;
+    reset_done    = 1'b0;
+    reset_fell_ns = 0.0;
+    ack_ns        = 0.0;
+
+    reg_edge();
+    reg_we    = 1'b1;
+    reg_addr  = address;
+    reg_wdata = value;
+    reg_req   = 1'b1;
+    if (TRIAL_FROM[trial] == FROM_REQUEST)
+      fork core_reset_pulse(delay_ns, low_ns); join_none
+    // reg_ack is looked at 10 ps after each edge, so that a reset timed
+    // from the edge that shows it can fall at once
+    acked = 1'b0;
+    for (int waited = 0; waited < ACK_LIMIT && !acked; waited++) begin
+      @(posedge clk_reg);
+      #0.01;
+      if (reg_ack === 1'b1) begin
+        acked  = 1'b1;
+        ack_ns = $realtime - 0.01;
+      end
+    end
+    if (TRIAL_FROM[trial] == FROM_ACK)
+      fork core_reset_pulse(delay_ns > 0.01 ? delay_ns - 0.01 : 0.0, low_ns); join_none
+    #0.99;
+    reg_req   = 1'b0;
+    reg_we    = next_random() > 32'h8000_0000;
+    reg_addr  = 10'(next_random());
+    reg_wdata = next_random();
+    if (!acked) error($sformatf("trial %0d: no reg_ack in %0d clk_reg cycles for a write to %s",
+                                number, ACK_LIMIT, entry_name(address)));
+    wait (reset_done);
+    repeat (COPY_CYCLES) @(posedge clk_reg);
+
+    acked_first = acked && ack_ns < reset_fell_ns;
+    if (acked_first)
+      what = $sformatf("trial %0d: a write of 0x%08h to %s acknowledged %0.2f ns before a core reset of %0.2f ns",
+                       number, value, entry_name(address), reset_fell_ns - ack_ns, low_ns);
+    else
+      what = $sformatf("trial %0d: a write of 0x%08h to %s with a core reset of %0.2f ns falling %0.2f ns after reg_req rose",
+                       number, value, entry_name(address), low_ns, delay_ns);
+    reg_access(1'b0, ADDR_STATUS, next_random(), status);
+    if (acked_first && status !== 32'h1)
+      error($sformatf("%s: STATUS read 0x%08h, expected 0x00000001", what, status));
+    else if (status !== 32'h1 && status !== 32'h3)
+      error($sformatf("%s: STATUS read 0x%08h, expected 0x00000001 or 0x00000003", what, status));
+    expected = (status[1] && !acked_first) ? old_value : value;
+    reg_access(1'b0, address, next_random(), read_value);
+    if (read_value !== expected)
+      error($sformatf("%s: read 0x%08h %s, expected 0x%08h", what, read_value,
+                      status[1] ? "with ACCESS_ERR set" : "with ACCESS_ERR clear", expected));
+    table_now[address - ADDR_TAPER] = expected;
+    if (acked_first) trial_outcomes[0]++;
+    else if (!status[1]) trial_outcomes[1]++;
+    else begin
+      trial_outcomes[2]++;
+      trials_refused = {trials_refused, $sformatf(" %0d", number)};
+    end
+    if (status[1]) begin
+      reg_write(ADDR_STATUS, 32'h2);
+      expect_read(ADDR_STATUS, 32'h1, $sformatf("trial %0d: STATUS after clearing ACCESS_ERR", number));
+    end
+  endtask
+
+  task automatic reset_trials();
+    trial_outcomes = '{0, 0, 0};
+    trials_refused = "";
+    for (int i = 0; i < 256; i++) begin
+      table_now[i]       = {16'h0, TAPER[run * 256 + i]};
+      table_now[256 + i] = TWIDDLE[run * 256 + i];
+    end
+    for (int t = 0; t < RUN_TRIALS[run]; t++) reset_trial(RUN_TRIAL_FIRST[run] + t);
+    for (int i = 0; i < 512; i++)
+      expect_read(ADDR_TAPER + 10'(i), table_now[i], "entry after all trials");
+    $display("%0d table writes around a core reset: %0d acknowledged before it, %0d in flight and performed, %0d in flight and refused (trials%s)",
+             RUN_TRIALS[run], trial_outcomes[0], trial_outcomes[1], trial_outcomes[2], trials_refused);
+  endtask
+
   // RESETS
   task automatic reset_both();
     rst_core_n   = 1'b0;
@@ -391,6 +521,7 @@ module ova_rx_xbench;
     reset_both();
     expect_read(ADDR_STATUS, 32'h1, "STATUS after reset");
     load_config(test_name == "twiddle");
+    if (RUN_TRIALS[run] > 0) reset_trials();
 
     number = 0;
     for (int s = 0; s < RUN_SEGMENTS[run]; s++) play_segment(RUN_SEGMENT_FIRST[run] + s, number);
