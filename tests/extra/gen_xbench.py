@@ -39,6 +39,16 @@ WAIT_WORDS = 20                        # beyond the Hilbert and Farrow reach of 
 SPAN_WORDS = 4 * RECORD_POINTS
 HALF, QUARTER = 1 << 14, 1 << 13
 
+# Stops of the stream inside a recorded sweep: the stream stops before
+# sweep word W + after, where W gives the record's last point (point
+# 2,047), and the next word is sampled the gap's cycles after the word
+# before it (s_adc_tvalid low for 64 to 123 cycles).
+STOP_SWEEP_POINTS = 2348
+STOP_AFTER = (0, 1, 4, 8, 11)          # W + 11 is the last word whose phase takes one after it
+STOP_FULL_EDGE = 12                    # the record is full before the first word that does
+STOP_FULL_WELL = 40
+STOP_GAPS = (65, 124, 80, 101, 93, 124, 65, 72, 110, 88, 65, 124, 97, 70)
+
 # Core resets around table writes, timed from the edge that shows reg_ack
 # or from the rise of reg_req
 FROM_ACK, FROM_REQUEST = 0, 1
@@ -62,6 +72,7 @@ class Stream:
     def __init__(self):
         self.sets = []
         self.segments = []
+        self.stops = []
 
     def detector_set(self, x, y):
         self.sets.append((x, y))
@@ -70,8 +81,9 @@ class Stream:
     def segment(self, spans_expected):
         self.segments.append({"pieces": [], "spans": int(spans_expected)})
 
-    def piece(self, words, detectors, user=0, last=False):
-        self.segments[-1]["pieces"].append([words, detectors, user, int(last), 0, 0])
+    def piece(self, words, detectors, user=0, last=False, gap=0):
+        """gap: cycles from the word before to this piece's first word (0: the usual)."""
+        self.segments[-1]["pieces"].append([words, detectors, user, int(last), 0, 0, gap])
 
     def wait(self, detectors, align):
         """Plain words until the span's last result word, then up to phase align.
@@ -81,13 +93,13 @@ class Stream:
         set_waits() gives every wait its shortest or longest length.
         """
         limit = SPAN_BOUND // WORD_GAP + 1
-        self.segments[-1]["pieces"].append([WAIT_WORDS, detectors, 0, 0, limit, align])
+        self.segments[-1]["pieces"].append([WAIT_WORDS, detectors, 0, 0, limit, align, 0])
 
     def set_waits(self, longest):
         number = 0
         for segment in self.segments:
             for piece in segment["pieces"]:
-                limit, align = piece[4:]
+                limit, align = piece[4:6]
                 if limit:
                     low = WAIT_WORDS + (align - number - WAIT_WORDS) % PATTERN_WORDS
                     high = limit + PATTERN_WORDS - 1
@@ -98,6 +110,19 @@ class Stream:
     def sweep(self, words, detectors, state, last=True):
         self.piece(words, detectors, 1 | (state << 1), last)
 
+    def stopped_sweep(self, words, detectors, state, after, gap):
+        """A sweep of the given words with a stop of the stream inside it.
+
+        The stream stops before sweep word W + after, where W is the sweep
+        word that gives the record's last point (point 2,047), and resumes
+        gap cycles after the word before it. place_stops() finds W.
+        """
+        self.sweep(words // 2, detectors, state, last=False)
+        self.piece(words - words // 2, detectors, last=True)
+        pieces = self.segments[-1]["pieces"]
+        self.stops.append({"pieces": pieces[-2:], "words": words, "state": state,
+                           "after": after, "gap": gap})
+
     def words(self):
         """(gap, tdata, tuser, tlast) of every word, and the segment and piece of each."""
         lines, segment_of = [], []
@@ -105,7 +130,7 @@ class Stream:
         piece = -1
         for s, segment in enumerate(self.segments):
             first = True
-            for words, detectors, user, last, _, _ in segment["pieces"]:
+            for words, detectors, user, last, _, _, piece_gap in segment["pieces"]:
                 piece += 1
                 x, y = self.sets[detectors]
                 for i in range(words):
@@ -113,6 +138,8 @@ class Stream:
                     tdata = ((AUX[phase] & 0x3FFF) | ((x[phase] & 0x3FFF) << 16)
                              | ((y[phase] & 0x3FFF) << 32))
                     gap = STOP_GAP if first and s > 0 else WORD_GAP
+                    if i == 0 and piece_gap:
+                        gap = piece_gap
                     lines.append((gap, tdata, user if i == 0 else 0,
                                   last if i == words - 1 else 0))
                     segment_of.append((s, piece))
@@ -275,9 +302,9 @@ CONDITIONS = {
 
 class Run:
     def __init__(self, name, grid_step, gate_start, gate_width, taper_len, taper, twiddle,
-                 wanted=()):
+                 wanted=(), grid_start=GRID_START):
         self.name = name
-        self.config = Config(grid_step, GRID_START, gate_start, gate_width, taper_len,
+        self.config = Config(grid_step, grid_start, gate_start, gate_width, taper_len,
                              taper, twiddle)
         self.stream = Stream()
         self.wanted = list(wanted)        # mutants that this run's spans must catch
@@ -435,6 +462,123 @@ def back_to_back_run():
     return run
 
 
+def stop_run():
+    """Stops of the stream inside recorded sweeps, before and after the record is full.
+
+    The auxiliary channel advances 0.1 turn a word, and GRID_STEP 136 * 32
+    puts about 1.5 grid points in each word, from GRID_START two turns. In
+    ten segments the stream stops before sweep word W + m, m = 0, 1, 4, 8
+    or 11, where word W gives the record's last point (point 2,047): that
+    point takes its phase from a word after the stop. Five stops lie in the
+    state-0 sweep, which then runs on to its tlast, 20 more words and a
+    state-1 sweep; five in the state-1 sweep after a whole state-0 sweep.
+    The model abandons each of these spans, and nothing is sent. Two more
+    segments stop before words W + 12 and W + 40, once in each sweep, where
+    the record is full before any of its points needs a word from after the
+    stop, and give their spans.
+    """
+    k0 = 136
+    run = Run("stop_in_record", k0 * 32, 100, 48, 12, taper_table(12), twiddle_table(),
+              grid_start=0x20000)
+    stream = run.stream
+    state0 = stream.detector_set(tone(5200, 0.7), tone(6100, -1.9))
+    state1 = stream.detector_set(tone(4300, 2.2), tone(6900, -0.4))
+    words = sweep_words(k0, STOP_SWEEP_POINTS)
+    gaps = iter(STOP_GAPS)
+    for after in STOP_AFTER:
+        # the stop in the state-0 sweep, then 20 words and a state-1 sweep
+        stream.segment(spans_expected=False)
+        stream.piece(LEAD_WORDS, state0)
+        stream.stopped_sweep(words, state0, 0, after, next(gaps))
+        stream.piece(20, state0)
+        stream.sweep(words, state1, 1)
+        stream.piece(TAIL_WORDS, state1)
+    for after in STOP_AFTER:
+        # a whole state-0 sweep, then the stop in the state-1 sweep
+        stream.segment(spans_expected=False)
+        stream.piece(LEAD_WORDS, state0)
+        stream.sweep(words, state0, 0)
+        stream.piece(FILL_WORDS // 3, state0)
+        stream.piece(FILL_WORDS - FILL_WORDS // 3, state1)
+        stream.stopped_sweep(words, state1, 1, after, next(gaps))
+        stream.piece(TAIL_WORDS, state1)
+    for after_0, after_1 in ((STOP_FULL_EDGE, STOP_FULL_WELL), (STOP_FULL_WELL, STOP_FULL_EDGE)):
+        # records full before the stops: the span is sent
+        stream.segment(spans_expected=True)
+        stream.piece(LEAD_WORDS, state0)
+        stream.stopped_sweep(words, state0, 0, after_0, next(gaps))
+        stream.piece(FILL_WORDS // 3, state0)
+        stream.piece(FILL_WORDS - FILL_WORDS // 3, state1)
+        stream.stopped_sweep(words, state1, 1, after_1, next(gaps))
+        stream.piece(TAIL_WORDS, state1)
+    return run
+
+
+def piece_starts(stream):
+    """Each piece (by identity) and the number of its first word."""
+    starts, number = [], 0
+    for segment in stream.segments:
+        for piece in segment["pieces"]:
+            starts.append((piece, number))
+            number += piece[0]
+    return starts
+
+
+def point_words(run):
+    """Each sweep by the number of its first word: the model's sweep and its points' words."""
+    sweeps, events, _, front = front_end(run)
+    found, current = {}, None
+    for event, w in zip(events, front.event_words):
+        if event[0] == "start":
+            current = []
+            found[front.accepted[w].line] = (sweeps[len(found)], current)
+        elif event[0] == "point":
+            current.append(front.accepted[w].line)
+    return found
+
+
+def place_stops(run):
+    """Puts each stop of the stream after the sweep word given in its sweep.
+
+    The words are numbered, and so shaped, without regard to their timing,
+    so a stop moves no point: the model is run without the stops to find
+    the word W of each record's last point, and again with them to check
+    that W stays and that the model breaks the record exactly when the
+    stop comes before word W + 12, the first word whose phase needs no
+    word from after the stop.
+    """
+    stream = run.stream
+    if not stream.stops:
+        return
+    for stop in stream.stops:
+        first, rest = stop["pieces"]
+        first[0], rest[0], rest[6] = stop["words"] // 2, stop["words"] - stop["words"] // 2, 0
+    sweeps = point_words(run)
+    starts = dict((id(piece), number) for piece, number in piece_starts(stream))
+    for stop in stream.stops:
+        first, rest = stop["pieces"]
+        start = starts[id(first)]
+        points = sweeps[start][1]
+        assert len(points) > RECORD_POINTS + 20, (run.name, len(points))
+        stop["start"] = start
+        stop["last"] = points[RECORD_POINTS - 1] - start
+        first[0] = stop["last"] + stop["after"]
+        rest[0], rest[6] = stop["words"] - first[0], stop["gap"]
+        assert rest[0] > 2 * TAIL_WORDS
+
+    sweeps = point_words(run)
+    for stop in stream.stops:
+        first = stop["pieces"][0]
+        sweep, points = sweeps[stop["start"]]
+        assert points[RECORD_POINTS - 1] - stop["start"] == stop["last"]
+        assert sweep.state == stop["state"] and sweep.ready
+        assert (not sweep.complete) == (stop["after"] <= HILBERT_REACH), (run.name, stop)
+        run.notes.append("state-%d sweep of %d points from word %d: point 2047 at sweep word %d, "
+                         "stop of %d cycles before sweep word %d, record %s"
+                         % (sweep.state, sweep.count, stop["start"], stop["last"], stop["gap"],
+                            first[0], "broken" if not sweep.complete else "full"))
+
+
 def core_reset_run():
     """Table writes with a core reset after their reg_ack, or while in flight.
 
@@ -491,8 +635,8 @@ def sequence(run):
     waits = set()
     piece = 0
     for segment in run.stream.segments:
-        for words, _, _, _, limit, _ in segment["pieces"]:
-            if limit:
+        for piece_fields in segment["pieces"]:
+            if piece_fields[4]:
                 waits.add(piece)
             piece += 1
 
@@ -601,8 +745,8 @@ def write_vectors(runs, path):
         run.segment_first = len(segments)
         for number, segment in enumerate(run.stream.segments):
             first = len(pieces)
-            for words, detectors, user, last, limit, align in segment["pieces"]:
-                pieces.append((words, detectors + offset, user, last, limit, align))
+            for words, detectors, user, last, limit, align, gap in segment["pieces"]:
+                pieces.append((words, detectors + offset, user, last, limit, align, gap))
             span = -1
             if segment["spans"]:
                 span = len(spans)
@@ -637,10 +781,11 @@ def write_vectors(runs, path):
     lines += sv_array("DETECTOR_Y", 14, [v & 0x3FFF for _, y in sets for v in y], per_line=10)
     lines += [""]
     lines += ["  // PIECES: WORDS, DETECTOR SET, TUSER OF THE FIRST WORD, TLAST OF THE LAST,"]
-    lines += ["  // WORDS TO WAIT FOR THE SPAN'S END (0 NONE) AND THE PHASE OF THE NEXT WORD"]
+    lines += ["  // WORDS TO WAIT FOR THE SPAN'S END (0 NONE), THE PHASE OF THE NEXT WORD, AND"]
+    lines += ["  // THE CYCLES FROM THE WORD BEFORE TO THE FIRST WORD (0 THE USUAL TWO)"]
     lines += ["  localparam int PIECES = %d;" % len(pieces)]
     for field, index in (("WORDS", 0), ("SET", 1), ("USER", 2), ("LAST", 3), ("WAIT", 4),
-                         ("ALIGN", 5)):
+                         ("ALIGN", 5), ("GAP", 6)):
         lines += sv_ints("PIECE_%s" % field, [p[index] for p in pieces])
     lines += [""]
     lines += ["  // SEGMENTS: PIECES, FIRST SPAN OR -1, SPANS, COUNTERS AFTER IT"]
@@ -679,8 +824,10 @@ def main():
             short_capture_run(),
             twiddle_run(),
             back_to_back_run(),
-            core_reset_run()]
+            core_reset_run(),
+            stop_run()]
     for run in runs:
+        place_stops(run)
         expect_run(run)
         for words, exponents, sweep_0, sweep_1 in run.spans:
             check_span(run, words, exponents, sweep_0, sweep_1)

@@ -1,5 +1,5 @@
-// Added testbench of ova_rx for block shifts, short second sweeps, loaded twiddle tables and
-// table writes around a core reset.
+// Added testbench of ova_rx for block shifts, short second sweeps, loaded twiddle tables, table
+// writes around a core reset and stops of the stream before a record is full.
 `timescale 1ns / 1ps
 
 module ova_rx_xbench;
@@ -10,7 +10,7 @@ module ova_rx_xbench;
   localparam int ACK_LIMIT     = 1000;
   localparam int SPAN_LIMIT    = 400000;     // cycles from the last word to the span's last result word
   localparam int SETTLE_CYCLES = 2000;       // stream stopped, no span expected
-  localparam int ERROR_PRINTS  = 30;
+  localparam int ERROR_PRINTS  = 80;
   localparam int MISS_PRINTS   = 8;
 
   // REGISTER MAP
@@ -244,6 +244,13 @@ module ova_rx_xbench;
   task automatic drive_piece(input int piece, inout int number);
     int set, driven;
     set = PIECE_SET[piece];
+    // A stop of the stream: the piece's first word is sampled PIECE_GAP
+    // cycles after the word before it, with s_adc_tvalid low in between.
+    if (PIECE_GAP[piece] > 0)
+      repeat (PIECE_GAP[piece] - 2) begin
+        core_edge();
+        idle_inputs();
+      end
     if (PIECE_WAIT[piece] == 0) begin
       for (int i = 0; i < PIECE_WORDS[piece]; i++)
         drive_word(set, i == 0 ? PIECE_USER[piece] : 0,
@@ -302,6 +309,7 @@ module ova_rx_xbench;
   // has been quiet for a while when it must open none.
   task automatic play_segment(input int segment, inout int number);
     int span, waited;
+    logic [31:0] status;
     span = SEGMENT_SPAN[segment];
     reg_write(ADDR_CTRL, 32'h1);
     words_seen     = 0;
@@ -325,7 +333,20 @@ module ova_rx_xbench;
 
     reg_write(ADDR_CTRL, 32'h0);
     expected_span = -1;
-    expect_read(ADDR_STATUS, 32'h1, $sformatf("segment %0d: STATUS with RUN clear", segment));
+    reg_access(1'b0, ADDR_STATUS, next_random(), status);
+    if (status !== 32'h1) begin
+      error($sformatf("segment %0d: STATUS with RUN clear: 0x%03h read 0x%08h, expected 0x%08h",
+                      segment, ADDR_STATUS, status, 32'h1));
+      // A span that the model does not expect is let finish, so that its
+      // words and the counters show what became of it.
+      for (waited = 0; status[0] !== 1'b1 && waited < SPAN_LIMIT; waited += 1000) begin
+        repeat (1000) @(posedge clk_core);
+        reg_access(1'b0, ADDR_STATUS, next_random(), status);
+      end
+      $display("segment %0d: IDLE after %0d more cycles", segment, waited);
+    end
+    if (span < 0 && words_seen != 0)
+      error($sformatf("segment %0d: %0d result words, the model expects none", segment, words_seen));
     expect_read(ADDR_SKIPPED, SEGMENT_SKIPPED[segment], $sformatf("segment %0d: SKIPPED", segment));
     expect_read(ADDR_ABANDONED, SEGMENT_ABANDONED[segment], $sformatf("segment %0d: ABANDONED", segment));
     expect_read(ADDR_SPANS, SEGMENT_SPANS[segment], $sformatf("segment %0d: SPANS", segment));
