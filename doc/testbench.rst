@@ -520,10 +520,13 @@ The grade's levels run a second bench of the same top, ``ova_rx_xbench``
 at its ports only, as the main bench does, and checks what the case vectors
 do not reach: block shifts decided by imaginary parts alone or by one bank
 of the engine's buffer alone, a state-1 capture cut short by a first word
-(:doc:`interface`, "Accesses that can meet"), and a twiddle table above 1.0
-(:doc:`interface`, "Tables"). It was written from the specification, the
-interface and the model, and takes nothing from the RTL. Every result word
-of every span is compared, all 67 bits, with the model.
+(:doc:`interface`, "Accesses that can meet"), a twiddle table above 1.0
+(:doc:`interface`, "Tables"), table writes cut by a core reset just after
+their ``reg_ack`` or in flight, and stops of the stream just before a
+record is full. It was written from the specification, the interface, the
+model and, for the last two, the fault reports that commit ``1e5702a``
+mends, and takes nothing from the RTL. Every result word of every span is
+compared, all 67 bits, with the model.
 
 Stimulus
 ~~~~~~~~
@@ -537,7 +540,9 @@ record bin ``k0``. The bench therefore holds only ten-word patterns and a
 table of pieces (word count, detector set, ``tuser`` of the first word,
 ``tlast`` of the last), and numbers its words from the first word of the run.
 Detector sets change a third of the way between two sweeps, far from the
-samples of either sweep's points.
+samples of either sweep's points. A piece may also start after a stop: its
+first word then comes a set number of cycles (65 to 124) after the word
+before it, with the inputs drawn anew in every empty cycle.
 
 A run is one or more segments. For each segment the bench sets ``RUN``,
 sends its pieces and stops the stream. When the segment must give spans,
@@ -546,7 +551,10 @@ it waits for their 8,192 words each (400,000 cycles at most). It then clears
 ``ABANDONED``, ``SPANS``, ``OVERRUNS`` and ``DROPPED``, which must equal the
 model's counts exactly. A result word outside a span that the model expects
 fails the run, and so does ``m_res_tvalid`` falling before its word is
-accepted. ``m_res_tready`` is held high.
+accepted. ``m_res_tready`` is held high. When ``STATUS`` shows a span still
+running, the bench reads it every 1,000 cycles until ``IDLE`` (400,000
+cycles at most) before it reads the counters, so that a span the model
+does not expect shows as its words and counts in its own segment.
 
 Runs
 ~~~~
@@ -573,6 +581,26 @@ run                 checks
                     so the second span's transforms start about 5,000 cycles after the
                     first span ends. Every word of both spans, then ``SPANS`` 2 and no
                     other count
+``reset_write``     75 writes to taper and twiddle entries of the standard tables, each
+                    entry written once (the first: taper entry 0x12B, 0xE6BA over 0x08E8),
+                    with ``RUN`` 0 and a core reset of three ``clk_reg`` cycles falling 0
+                    to 60 ns after the edge at which ``reg_ack`` shows (16 writes), pulses
+                    of 0.5 to 3 ns falling 1.5 to 58.5 ns after it (16), and resets of
+                    120 ns (31) or 1 to 3 ns (12) falling 11 to 611 ns after ``reg_req``
+                    rises. 120 ``clk_reg`` cycles after the reset: a write acknowledged
+                    before the reset fell gives ``STATUS`` 1 and reads back as written; a
+                    write in flight reads back as written with ``ACCESS_ERR`` clear and as
+                    before with it set (then cleared). Last, all 512 entries read back
+``stop_in_record``  ``k0`` = 136 (1.5 points a word), ``GRID_START`` two turns, sweeps of
+                    2,378 points whose point 2,047 falls at sweep word W = 1,380. Ten
+                    segments stop the stream (``s_adc_tvalid`` low for 64 to 123 cycles)
+                    before sweep word W + m, m = 0, 1, 4, 8 and 11: five in the state-0
+                    sweep, which runs on to its ``tlast``, 20 words and a state-1 sweep,
+                    and five in the state-1 sweep after a whole state-0 sweep. Each span
+                    is abandoned and sends nothing: ``ABANDONED`` one up, ``SKIPPED`` one
+                    up for the state-1 sweep after a state-0 stop, ``SPANS`` 0. Two more
+                    segments stop before W + 12 and W + 40, once in each sweep, where the
+                    records are full before the stop: both spans' words
 ==================  ========================================================================
 
 The taper weight of the ``imag`` runs (44860) is chosen by the generator so
@@ -589,6 +617,31 @@ with the shortest wait (20 words) and the longest (the span bound at two
 Jones lanes, 161,152 cycles, and nine words) and fails unless both give
 the same sweeps and counts. A span that does not end within the bound
 fails the run.
+
+In ``reset_write`` the bench looks at ``reg_ack`` 10 ps after each
+``clk_reg`` edge, so that a reset timed from the edge E that shows it can
+fall at once ("0 ns" is E + 10 ps), and lowers ``reg_req`` 1 ns after E.
+It waits for the reset to end, then 120 ``clk_reg`` cycles for the register
+side's copy, and reads ``STATUS`` and the entry. A write whose ``reg_ack``
+came before the reset fell has been answered without ``ACCESS_ERR`` and must
+be in the table. For a reset in flight both outcomes are allowed, but they
+must agree: ``ACCESS_ERR`` set with the old entry, or clear with the new
+one. The 43 resets timed from the rise of ``reg_req`` step through the
+access and past its ``reg_ack`` (about 240 to 280 ns); those that fall after
+``reg_ack`` count as acknowledged first. The run prints how many writes
+ended each way. At 9.615 ns 54 were acknowledged before the reset, 10 in
+flight were performed and 11 refused; at 8.741 ns 56, 9 and 10.
+
+``stop_in_record`` adapts the fault report's waveform (0.19 turn a word at
+``GRID_STEP`` 0x2000) to the ten-word patterns: at 0.1 turn a word,
+``GRID_STEP`` 0x1100 gives the same 1.5 points a word. The words are
+numbered, so a stop moves no point. The generator finds W for each sweep
+by running the model without the stops, puts each stop before word
+W + m, runs the model again, and fails unless W stays and the model marks
+the record broken exactly for m up to 11: word W + 11 is the last whose
+phase takes a word from after the stop. Every expected count and word
+comes from the model (``model/ova/frontend.py`` gives the restart at the
+first word whose phase takes a later word).
 
 Vectors
 ~~~~~~~
@@ -639,8 +692,9 @@ either bank.
 
 ``mutants_g114/`` holds the grade's own: ``own_out_jones`` held one cycle
 past the Jones unit's done, which the RTL assertion on ``own_out_jones``
-stops in all five runs. ``make xbench-mutants-g114`` runs it on a copy of
-the grade's sources (``SOURCE=build/g114``).
+stops in every run that sends a span (all but ``reset_write``). ``make
+xbench-mutants-g114`` runs it on a copy of the grade's sources
+(``SOURCE=build/g114``).
 
 ``back_to_back`` was written for the grade's survivors that start record
 3's job again as the Jones pass starts (``tests/mutant/``
@@ -664,7 +718,7 @@ The bench runs from the project root as an ``[[extra_bench]]`` entry::
     files = ["tests/extra/ova_rx_xbench.sv"]
     inc = ["tests/extra"]
     plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle",
-                "+test=back_to_back"]
+                "+test=back_to_back", "+test=reset_write", "+test=stop_in_record"]
     timescale = "1ns/1ps"
 
 Sign-off runs an added bench only in its coverage and mutation checks, not
@@ -676,7 +730,23 @@ runs it passed on both grade layouts of release 2.0 (``runs/signoff_7.rst``).
 ``make xbench-mutants`` runs ``tests/extra/check_mutants.sh``. The first four
 runs take about 4.5 s together at 9.615 ns and 4.2 s at 8.741 ns, and
 ``back_to_back`` 1.3 s and 1.9 s (each in ``check_mutants.sh``'s unpatched
-copy). The bench reads no file at run time.
+copy). With the two runs added after commit ``1e5702a``, sign-off's
+``rtl_simulation_s`` for all seven runs was 2.6 to 4.4 s in
+``check_mutants.sh``'s unpatched copies of release 1.1 (9.615 ns) and 2.7
+to 3.1 s in those of the grade (8.741 ns), over two runs of each; in
+them ``reset_write`` took 0.12 to 0.20 s and ``stop_in_record`` 0.67 to
+1.3 s. The bench reads no file at run time.
+
+``reset_write`` and ``stop_in_record`` fail on the RTL before commit
+``1e5702a`` (``321333d``), in copies of release 1.1 and of the grade made
+from it. There ``reset_write`` loses every write whose reset of three
+cycles falls 0 to 32 ns after ``reg_ack``, whose short pulse falls 1.5 to
+35.7 ns after it (1.5 to 24.3 ns at 8.741 ns), and the three (two) of those
+timed from ``reg_req`` whose reset fell 12 to 32 ns after ``reg_ack``: each
+reads the old entry with ``ACCESS_ERR`` clear. In ``stop_in_record`` each
+of the ten stops gives ``IDLE`` 0 after the stream stops, 8,192 result
+words, ``ABANDONED`` 0 and ``SPANS`` one up; the two full records give
+their spans there too.
 
 Limits
 ~~~~~~
@@ -693,6 +763,11 @@ Limits
   butterfly pass whose only parts at 2**14 are imaginary or in one bank.
 - ``m_res_tready`` is never low, and the first word that ends a short
   capture 1 always carries its own marker, never one left by a dropped word.
+- ``reset_write`` cannot tell which outcome a reset in flight should have,
+  only that ``ACCESS_ERR`` and the entry agree. Its resets fall at set
+  times, 10 ps or more from any ``clk_reg`` edge, and every sweep starts at
+  the same phase of the ten-word pattern, so ``stop_in_record`` meets one
+  alignment of points to words (W = 1,380 in every sweep).
 
 Options
 -------
