@@ -682,7 +682,8 @@ patch                      bug                                             caugh
 ``fft_imag_bit2_bank0``    bank 0's half flag compares with -16380         ``imag_even``
 ``fft_imag_bit2_bank1``    the same in bank 1                              ``imag_odd``
 ``fft_bank1_reaches``      bank 1's ``reaches(...)`` stuck at 0            ``imag_odd``, ``twiddle``
-``fft_write_half1``        ``write_half[1]`` stuck at 0 in ``|write_half``  ``imag_odd``, ``twiddle``
+``fft_write_half1``        ``write_half[1]`` stuck at 0 in                 ``imag_odd``, ``twiddle``
+                           ``|write_half``
 ``span_skip_short1``       a start that abandons a short capture 1 is      ``short_capture``
                            also counted in ``SKIPPED``
 =========================  ==============================================  ==========================

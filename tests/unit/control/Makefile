@@ -51,6 +51,14 @@ sim-bridge:
 	  +seed=$(SEED) $(SRAM_MODELS) $(BRIDGE_SOURCES) $(CURDIR)/bridge_tb.sv > bridge_tb.log 2>&1; \
 	  status=$$?; tail -5 bridge_tb.log; grep -q ' 0 failed' bridge_tb.log && test $$status -eq 0
 
+# Access latency at the top's register port; LATENCY_ARGS=+highest=6 shows it failing
+sim-latency:
+	mkdir -p $(BUILD)
+	cd $(BUILD) && timeout 900 $(SIM) --timescale 1ns/1ps --top latency_tb --seed $(SEED) $(LATENCY_ARGS) \
+	  $(TOP_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) $(SRAM)/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+	  $(CURDIR)/latency_tb.sv > latency_tb.log 2>&1; \
+	  status=$$?; grep '^latency' latency_tb.log; test $$status -eq 0 && grep -q '^latency: every access' latency_tb.log
+
 sim-span:
 	mkdir -p $(BUILD)
 	cd $(BUILD) && timeout 300 python3 $(CURDIR)/span_vectors.py --seed $(SEED) --out span_vectors.txt
