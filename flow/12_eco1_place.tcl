@@ -212,6 +212,31 @@ foreach flop $new_flops {
     [loads $best] $best_distance]
 }
 
+# FAR LEAVES
+set near_orphans $orphans
+set orphans {}
+foreach flop $near_orphans {
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    if {[loads $net] >= $leaf_limit} { continue }
+    set distance [distance_um [inst_center [[driver_of $net] getInst]] [inst_center $flop]]
+    if {$distance <= $leaf_far_reach && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    lappend orphans $flop
+    continue
+  }
+  set before [loads $best]
+  [$flop findITerm CLK] connect $best
+  dict set sinks [$best getName] $best
+  puts $report [format "%-44s %-28s %2d->%-2d %9.1f" [plain_name [$flop getName]] [$best getName] $before \
+    [loads $best] $best_distance]
+}
+
 # NEW LEAF
 # Flops that find no leaf share one new leaf buffer, a copy of the nearest
 # ungated leaf buffer whose input net has room, on that same net, so that

@@ -14,6 +14,11 @@ set touched_file $build_dir/touched_nets.txt
 set leaf_reach  80.0
 set leaf_limit  8
 
+# A flop that finds no such leaf takes the nearest one with room within the
+# far reach before it may share a new leaf buffer. Flops spread far apart
+# on one new leaf gave it a clock slew of 369 ps against the limit of 150.
+set leaf_far_reach 300.0
+
 # Fanout limit of the kit's cells, kept by every net that the ECO loads more
 set fanout_limit 8
 
