@@ -40,6 +40,22 @@ second revision, with no start cell moved or resized. Its frozen exceptions
 (``signoff/ova_rx_eco1.frozen.toml``, ``signoff/ova_rx_revb_eco1.frozen.toml``)
 were written again from these ECO stages by ``make frozen-except-eco1``.
 
+ECO 1 at commit ``34bd13e``
+---------------------------
+
+On the base the first ECO 1 layout of these netlists left seven new
+flip-flops with no ungated leaf within 80 um, and they shared one new leaf
+buffer while up to 815 um apart. Sign-off measured 369 ps of clock slew at
+them (limit 150 ps) and the layout checks found their arrivals 0.48 ns past
+the old registers' span. Commit ``34bd13e`` lets such a flip-flop take the
+nearest leaf with room within 300 um first. Both ECO 1 layouts were then
+built again (the 1.0 and grade layouts came out byte for byte as before):
+every new flip-flop joined an existing leaf, no leaf buffer was added, the
+new sinks lie within the old span (``make eco-clock-sinks``), and the last
+stage gives setup and hold of +0.143/+0.052 ns on the base and
++0.415/+0.053 ns on the second revision. Their frozen exceptions were
+written again, and the checksums below are these layouts'.
+
 Final DEF checksums
 -------------------
 
@@ -51,7 +67,7 @@ each level's layout checks run it.
 
     base  819975d963b29a51b5e47947d0e218c350ab864c477fe3eb43f6fadd3749cfa3
     revb  7c052012083a9c4ff663ef2cf4ea23861713d1b0c661756b37d183633398d330
-    base_eco1  707fadae9b72b7d10547b17ce36f229a0b81a0a148e95740e05b629d83219bbd
-    revb_eco1  e06d5342eff3229b7d7057429903a2f26748fe93ac30401d6ad00a86984f1c69
+    base_eco1  b20b7bf3cc2b3a35759b8acf6d8eb620570e8e6b00a1fc003d639038b608fa5e
+    revb_eco1  e0c80402fd962186ba066bd6117030d27a26c72c11bb5557e446a090217db6e5
     base_g114  fdd90e16870c0083b0fbf4fd86a3f5f8bc72160663e602f9e160d43e7e490d07
     revb_g114  28fa7f00acf8e39250079f9b2365e4e848eeea46efd45e7687cccfaad9398eee
