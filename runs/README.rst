@@ -332,6 +332,26 @@ did not produce the figure.
      - 0
      - 0.897, 0.894
      - ``signoff_7.rst``
+   * - layouts of the mended RTL, 51f350e and 34bd13e
+     - six levels
+     - ECO stage
+     - +0.179 to +0.414
+     - 0
+     - +0.051 to +0.060
+     - -
+     - -
+     - -
+     - ``route_6.rst``
+   * - run of 51f350e, mended RTL
+     - six levels
+     - sign-off of all six levels
+     - +0.178 to +0.414
+     - 0
+     - +0.051 to +0.059
+     - -
+     - -
+     - -
+     - ``signoff_8.rst``
    * - grade revb, notch obstruction in the floorplan
      - 49,007 cells
      - ECO stage
