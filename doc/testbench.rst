@@ -524,8 +524,8 @@ of the engine's buffer alone, a state-1 capture cut short by a first word
 (:doc:`interface`, "Tables"), table writes cut by a core reset just after
 their ``reg_ack`` or in flight, and stops of the stream just before a
 record is full. It was written from the specification, the interface, the
-model and, for the last two, the fault reports that commit ``1e5702a``
-mends, and takes nothing from the RTL. Every result word of every span is
+model and, for the last two, the faults that commit ``1e5702a`` mends, and
+takes nothing from the RTL. Every result word of every span is
 compared, all 67 bits, with the model.
 
 Stimulus
@@ -632,7 +632,7 @@ access and past its ``reg_ack`` (about 240 to 280 ns); those that fall after
 ended each way. At 9.615 ns 54 were acknowledged before the reset, 10 in
 flight were performed and 11 refused; at 8.741 ns 56, 9 and 10.
 
-``stop_in_record`` adapts the fault report's waveform (0.19 turn a word at
+``stop_in_record`` adapts the failing case's waveform (0.19 turn a word at
 ``GRID_STEP`` 0x2000) to the ten-word patterns: at 0.1 turn a word,
 ``GRID_STEP`` 0x1100 gives the same 1.5 points a word. The words are
 numbered, so a stop moves no point. The generator finds W for each sweep
