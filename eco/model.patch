@@ -94,7 +94,7 @@ diff -ruN a/model/ova/registers.py b/model/ova/registers.py
 diff -ruN a/tests/model/check_clipped.py b/tests/model/check_clipped.py
 --- a/tests/model/check_clipped.py
 +++ b/tests/model/check_clipped.py
-@@ -0,0 +1,121 @@
+@@ -0,0 +1,126 @@
 +import os
 +import sys
 +
@@ -139,6 +139,10 @@ diff -ruN a/tests/model/check_clipped.py b/tests/model/check_clipped.py
 +CLIPPED_FLAGS = [1, 1, 0, 0] * 3 + [1, 1, 0, 1, 1]
 +CLIP_PULSES = [4, 6, 12, 14, 20, 22, 28, 31, 134, 136]
 +CLEARS = (28, 100)
++# The stop gives a restart ahead of word 4, the first word whose phase
++# takes a word from after the stop (word 15, 11 words on); word 15, the
++# first after the stop, gives its own.
++RESTART_WORDS = [4, 15]
 +TRACE_POINTS = {3: 0, 4: 1, 22: 6, 27: 6, 28: 1, 31: 2, 99: 2, 100: 0, 134: 1, 139: 2}
 +
 +
@@ -146,7 +150,8 @@ diff -ruN a/tests/model/check_clipped.py b/tests/model/check_clipped.py
 +    front = FrontEnd(0x8000, 0x10000)
 +    events, dropped = front.run(stream())
 +    assert dropped == 1, dropped
-+    assert events == [("restart",)], events
++    assert events == [("restart",)] * len(RESTART_WORDS), events
++    assert front.event_words == RESTART_WORDS, front.event_words
 +    flags = [int(word.clipped) for word in front.accepted]
 +    assert flags == CLIPPED_FLAGS, flags
 +    assert front.clipped == 10, front.clipped
