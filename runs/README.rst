@@ -352,6 +352,16 @@ did not produce the figure.
      - -
      - -
      - ``signoff_8.rst``
+   * - full runs of the ECO 1 layouts of 34bd13e and of the base grade
+     - three levels
+     - sign-off of three levels
+     - +0.142 to +0.415
+     - 0
+     - +0.048 to +0.057
+     - -
+     - 0
+     - 0.881 to 0.898
+     - ``signoff_9.rst``
    * - grade revb, notch obstruction in the floorplan
      - 49,007 cells
      - ECO stage

@@ -21,21 +21,21 @@ ova_rx_eco1,bench_point_cycles,24
 ova_rx_eco1,bench_span_cycles,148976
 ova_rx_eco1,bench_span_from_ns,262537
 ova_rx_eco1,bench_span_to_ns,1.69493e+06
-ova_rx_eco1,cell_area_um2,881441
+ova_rx_eco1,cell_area_um2,881319
 ova_rx_eco1,core_area_um2,4.10481e+06
 ova_rx_eco1,die_area_um2,4.16798e+06
-ova_rx_eco1,eco_growth,179
+ova_rx_eco1,eco_growth,171
 ova_rx_eco1,excepted_endpoints,706
 ova_rx_eco1,exceptions,16
-ova_rx_eco1,hold_slack_ns,0.056098
+ova_rx_eco1,hold_slack_ns,0.049816
 ova_rx_eco1,max_delays_ns,48.691
 ova_rx_eco1,period_ns,9.615
-ova_rx_eco1,power_mw,56.3965
-ova_rx_eco1,setup_slack_ns,0.17848
+ova_rx_eco1,power_mw,56.3793
+ova_rx_eco1,setup_slack_ns,0.142457
 ova_rx_eco1,span_cycles_over_jones,99824
 ova_rx_eco1,synth_cells,48517
 ova_rx_eco1,timed_endpoints,31604
-ova_rx_eco1,wire_length_um,3.32576e+06
+ova_rx_eco1,wire_length_um,3.32497e+06
 ova_rx_g114,bench_point_cycles,24
 ova_rx_g114,bench_span_cycles,148980
 ova_rx_g114,bench_span_from_ns,253541
@@ -76,21 +76,21 @@ ova_rx_revb_eco1,bench_point_cycles,24
 ova_rx_revb_eco1,bench_span_cycles,148976
 ova_rx_revb_eco1,bench_span_from_ns,262537
 ova_rx_revb_eco1,bench_span_to_ns,1.69493e+06
-ova_rx_revb_eco1,cell_area_um2,882862
+ova_rx_revb_eco1,cell_area_um2,882883
 ova_rx_revb_eco1,core_area_um2,3.95452e+06
 ova_rx_revb_eco1,die_area_um2,4.01676e+06
-ova_rx_revb_eco1,eco_growth,179
+ova_rx_revb_eco1,eco_growth,180
 ova_rx_revb_eco1,excepted_endpoints,706
 ova_rx_revb_eco1,exceptions,16
-ova_rx_revb_eco1,hold_slack_ns,0.051923
+ova_rx_revb_eco1,hold_slack_ns,0.047512
 ova_rx_revb_eco1,max_delays_ns,48.691
 ova_rx_revb_eco1,period_ns,9.615
-ova_rx_revb_eco1,power_mw,56.3594
-ova_rx_revb_eco1,setup_slack_ns,0.414491
+ova_rx_revb_eco1,power_mw,56.3555
+ova_rx_revb_eco1,setup_slack_ns,0.415096
 ova_rx_revb_eco1,span_cycles_over_jones,99824
 ova_rx_revb_eco1,synth_cells,48517
 ova_rx_revb_eco1,timed_endpoints,31604
-ova_rx_revb_eco1,wire_length_um,3.28768e+06
+ova_rx_revb_eco1,wire_length_um,3.2877e+06
 ova_rx_revb_g114,bench_point_cycles,24
 ova_rx_revb_g114,bench_span_cycles,148980
 ova_rx_revb_g114,bench_span_from_ns,253541

@@ -1,0 +1,63 @@
+Sign-off: release 2.1, the mended RTL
+=====================================
+
+Three full sign-off runs finished the sign-off of the mended RTL: the two
+ECO 1 layouts of commit ``34bd13e`` and the base grade layout, which
+``signoff_8.rst`` left failed or open. They ran on 2026-12-24 in a clone at
+commit ``bf5cafe`` whose layouts had been built at ``34bd13e``; all six
+final DEFs match the checksums of ``route_6.rst``, and the commits between
+change no source, script or setting that a layout is built from.
+
+Each run was ``signoff run signoff/LEVEL.toml -D layout=... --record`` in
+full, two at a time: ``ova_rx_revb_eco1`` (eight jobs) beside
+``ova_rx_eco1`` (seven jobs), then ``ova_rx_g114`` (eight jobs) beside the
+end of the ``ova_rx_eco1`` run.
+
+.. code-block:: text
+
+   SIGNOFF PASS ova_rx_revb_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ova_rx_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ova_rx_g114: 30 passed; not applicable: rebuilt, levels, faults, record
+
+======================  ========  ========  =========  ===========  =========  ===========
+level                   setup     hold      clock      power (mW)   span       run
+                        (ns)      (ns)      slew (ps)  workload     (cycles)   (minutes)
+======================  ========  ========  =========  ===========  =========  ===========
+``ova_rx_eco1``         +0.142    +0.050    122.6      56.4         148,976    40
+``ova_rx_revb_eco1``    +0.415    +0.048    108.8      56.4         148,976    36
+``ova_rx_g114``         +0.304    +0.057    71.1       62.0         148,980    36
+======================  ========  ========  =========  ===========  =========  ===========
+
+Setup is at the slow corner (9.615 ns for ECO 1, 8.741 ns for the grade),
+hold the worst of both modes at every corner, and the span the workload's
+at 24 cycles a point. The figures are in ``runs/signoff.csv``.
+
+The clock slew that failed ``ova_rx_eco1`` in ``signoff_8.rst`` (368.74 ps
+at ``u_cfg_bridge.count_clipped[9]``) is 122.6 ps on the new layout
+(``count_clipped[13]``, 0 of 6,521 clock pins over 150 ps). ECO 1 grows the
+cell count by 171 on the base and 180 on the second revision.
+
+The RTL check passed in all three runs, in 36 to 40 minutes. Sign-off
+notes that nothing failed under the ``tool:`` row of ``signoff/pending``;
+the row stays, since the same check failed on these levels with four runs
+on the machine (``signoff_8.rst``).
+
+With ``signoff_8.rst`` (``ova_rx``, ``ova_rx_revb`` and
+``ova_rx_revb_g114`` on the same layouts) every level of release 2.1 has a
+SIGNOFF PASS.
+
+``make compare-timing`` of each of the three levels afterwards found the
+flow's worst slacks within 17 ps of sign-off's in each mode at each corner
+(12 figures a level, limit 50 ps), and within 11 ps on ``ova_rx_revb``
+against its full run of ``signoff_8.rst``, which ``make`` had not compared.
+
+Own checks on these layouts
+---------------------------
+
+The floorplan check of ``ova_rx_revb_eco1`` still fails: scan chain 6 ends
+on ``u_taper.din_q[13]``. Sign-off's output timing shows the same kind of
+end on ``ova_rx_eco1`` (``u_taper.din_q[13]`` to ``scan_out[5]``), where the
+floorplan check does not see it, because a buffer stands between that
+register's D pin and the ``clk_reg`` flip-flop that drives it. The models of
+``ova_rx_revb`` and ``ova_rx_g114`` still differ from flat timing on the
+hold of ``m_res_tready`` (``signoff_8.rst``).
