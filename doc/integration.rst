@@ -111,6 +111,33 @@ budget (2% from the bumps or pads to the block's TopMetal1 pins, below) was
 measured with the 1.x current, so the top must rerun its drop analysis with
 the grade's power before it takes the grade.
 
+Release 2.1: mended RTL
+-----------------------
+
+Release 2.1 mends the RTL of all six levels (:doc:`plan`, sections "Clocks
+and resets", "Bridge" and "Phase tracker") and lays each out again, so every
+view is built again from the new layout: netlist, parasitics, timing models,
+GDS, abstract and the SDC's reference registers. The floorplan scripts are unchanged, and each
+level's layout checks hold its die and pins as before: the second revision's
+kept pins to the base's (``make compare-pins``), and each ECO and grade
+level's die and pins to its 1.0 layout's (``make compare-pins-eco1``,
+``make compare-pins-g114``). The port behaviour that moves is stated in
+:doc:`interface` (port rules, "Accesses that can meet" and "Reset
+release"): an access with the core when a core reset falls is answered as
+performed if the core performed it, a table write then being in the table,
+and otherwise refused about seven cycles after the reset is seen; an access
+sampled at the first clk_reg edge of a core reset is refused one edge later
+than one sampled after it; and a stop of the stream before a recorded
+sweep's record is full abandons the span. Power on the workload is 56.2 to 56.4 mW
+for the 1.x levels and 62.0 and 62.5 mW for the grade (``runs/signoff_8.rst``,
+``runs/signoff_9.rst``).
+
+The timing models of ``ova_rx_revb`` and ``ova_rx_g114`` ask for 31 and
+33 ps more hold on ``m_res_tready`` at the slow corner than flat timing of
+the block finds, beyond the 15 ps that ``make check-models-<level>``
+allows. The error is on the safe side: a top timed with the model sees
+that hold as tighter than it is.
+
 Placement in the top
 --------------------
 
