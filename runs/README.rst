@@ -362,6 +362,16 @@ did not produce the figure.
      - 0
      - 0.881 to 0.898
      - ``signoff_9.rst``
+   * - release run of b343ebf, release 2.1
+     - six levels
+     - sign-off of three levels; own checks stopped three
+     - +0.142 to +0.278
+     - 0
+     - +0.050 to +0.059
+     - -
+     - 0
+     - 0.879 to 0.897
+     - ``signoff_9.rst``
    * - grade revb, notch obstruction in the floorplan
      - 49,007 cells
      - ECO stage
@@ -459,6 +469,13 @@ equal to release 1.1's.
 The release run of ``signoff_7.rst`` rebuilt the same six layouts byte for
 byte; its slacks and areas are sign-off's on the grade levels (base, second
 revision) at 8.741 ns, and its 1.x figures equal release 1.1's.
+
+The first row of ``signoff_9.rst`` is full sign-off runs of
+``ova_rx_eco1``, ``ova_rx_revb_eco1`` and ``ova_rx_g114`` on the layouts of
+``route_6.rst``. The release run of ``signoff_9.rst`` rebuilt the six layouts of
+``route_6.rst`` byte for byte; its slacks and areas are sign-off's on
+``ova_rx``, ``ova_rx_eco1`` and ``ova_rx_revb_g114``, the levels whose own
+checks passed.
 
 The reset crossing row is the gate-level check of the copies of each
 domain's reset in the other domain. Before the mend (321333d) 183 and 206

@@ -1,6 +1,9 @@
 Sign-off: release 2.1, the mended RTL
 =====================================
 
+Full runs of three levels
+-------------------------
+
 Three full sign-off runs finished the sign-off of the mended RTL: the two
 ECO 1 layouts of commit ``34bd13e`` and the base grade layout, which
 ``signoff_8.rst`` left failed or open. They ran on 2026-12-24 in a clone at
@@ -61,3 +64,43 @@ floorplan check does not see it, because a buffer stands between that
 register's D pin and the ``clk_reg`` flip-flop that drives it. The models of
 ``ova_rx_revb`` and ``ova_rx_g114`` still differ from flat timing on the
 hold of ``m_res_tready`` (``signoff_8.rst``).
+
+Release run of ``b343ebf``
+--------------------------
+
+One ``make signoff RECORD=1`` from a clean checkout of commit ``b343ebf``,
+in a fresh clone beside the project's lock, on 2026-12-24 from 16:29 to
+18:00 UTC (91 minutes). The commits after ``bf5cafe`` that it holds add the
+pictures only.
+
+- Layouts: all six final DEFs came out byte for byte as ``route_6.rst``
+  records them (``make check-release-def`` in five levels' layout checks;
+  ``ova_rx_revb_eco1``'s, where the floorplan check stopped the checks
+  first, compared by hand with ``sha256sum``).
+- Own checks: all passed on ``ova_rx``, ``ova_rx_eco1`` (new clock sinks
+  within the old span, farthest 0.990 ns from the mean) and
+  ``ova_rx_revb_g114``. The scan shift simulation through all eight chains
+  and the reset crossing check passed on the five levels whose checks
+  reached them (all but ``ova_rx_revb_eco1``). They failed as on ``51f350e``
+  (``signoff_8.rst``): models against flat timing on ``ova_rx_revb``
+  (+30.9 ps) and ``ova_rx_g114`` (+32.6 ps slow, +20.3 ps typical), and the
+  floorplan check on ``ova_rx_revb_eco1`` (chain 6 ends on
+  ``u_taper.din_q[13]``). ``make`` stops a level before sign-off on a
+  failed own check.
+- Sign-off:
+
+  .. code-block:: text
+
+     SIGNOFF PASS ova_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+     SIGNOFF PASS ova_rx_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+     SIGNOFF PASS ova_rx_revb_g114: 30 passed; not applicable: rebuilt, levels, faults, record
+
+  The RTL check passed in all three, in 31 to 37 minutes, two runs side by
+  side. ``make compare-timing`` after each found the flow within 50 ps of
+  sign-off (``FLOW TIMING AGREES``). Their figures equal those of the same
+  layouts in ``runs/signoff.csv``.
+
+So every level of release 2.1 has a SIGNOFF PASS on the layouts that a
+clean checkout of ``b343ebf`` rebuilds: ``ova_rx``, ``ova_rx_eco1`` and
+``ova_rx_revb_g114`` in this run, ``ova_rx_revb`` in ``signoff_8.rst``, and
+``ova_rx_revb_eco1`` and ``ova_rx_g114`` in the full runs above.
