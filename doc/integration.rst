@@ -123,11 +123,12 @@ kept pins to the base's (``make compare-pins``), and each ECO and grade
 level's die and pins to its 1.0 layout's (``make compare-pins-eco1``,
 ``make compare-pins-g114``). The port behaviour that moves is stated in
 :doc:`interface` (port rules, "Accesses that can meet" and "Reset
-release"): an access with the core when a core reset falls is answered as
-performed if the core performed it, a table write then being in the table,
-and otherwise refused about seven cycles after the reset is seen; an access
-sampled at the first clk_reg edge of a core reset is refused one edge later
-than one sampled after it; and a stop of the stream before a recorded
+release"): an access with the core when the register side sees a core
+reset is answered as performed if the core performed it, a table write then
+being in the table, and otherwise refused at most seven cycles after the
+reset is seen; an access sampled at the last ``clk_reg`` edge before the
+register side sees a core reset, and not yet with the core, is refused one
+edge later than in release 2.0; and a stop of the stream before a recorded
 sweep's record is full abandons the span. Power on the workload is 56.2 to 56.4 mW
 for the 1.x levels and 62.0 and 62.5 mW for the grade (``runs/signoff_8.rst``,
 ``runs/signoff_9.rst``).
