@@ -104,3 +104,29 @@ So every level of release 2.1 has a SIGNOFF PASS on the layouts that a
 clean checkout of ``b343ebf`` rebuilds: ``ova_rx``, ``ova_rx_eco1`` and
 ``ova_rx_revb_g114`` in this run, ``ova_rx_revb`` in ``signoff_8.rst``, and
 ``ova_rx_revb_eco1`` and ``ova_rx_g114`` in the full runs above.
+
+RTL check alone
+---------------
+
+The RTL check of all six levels, run alone with the ``tool:`` row of
+``signoff/pending`` in place: ``signoff run signoff/LEVEL.toml --only rtl``
+at two jobs each, all six at once, on 2026-12-24 from 21:12 to 21:20 UTC
+(signoff 1.6d), in a clone at commit ``b48bc74`` on the layouts of the
+release run of ``b343ebf`` above. It passed on every level, in 415 to
+452 seconds. Its log folders hold no optimised second read of the RTL,
+which the folders of the failed checks of ``signoff_8.rst`` hold:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 441 s     (ova_rx)
+   PASS  rtl          7 of 7 items passed, 452 s     (ova_rx_revb)
+   PASS  rtl          7 of 7 items passed, 443 s     (ova_rx_eco1)
+   PASS  rtl          7 of 7 items passed, 446 s     (ova_rx_revb_eco1)
+   PASS  rtl          7 of 7 items passed, 415 s     (ova_rx_g114)
+   PASS  rtl          7 of 7 items passed, 417 s     (ova_rx_revb_g114)
+           note: not a full proof: 318 of 22160 compare points rest on 20000 random cycles (ova_rx_eco1)
+           note: nothing fails under the pending row ova_rx*:rtl in signoff 1.6d: remove the row if its fault is mended
+
+The row stays: the sign-off command is the same version as in the full
+runs in which the check failed (``signoff_8.rst``), and nothing in the
+project has changed the check's input since.
