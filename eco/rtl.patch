@@ -48,7 +48,7 @@ diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
  
    // TABLES
    output logic        tw_men,
-@@ -64,6 +65,7 @@
+@@ -68,6 +69,7 @@
    logic is_status;
    logic is_config;
    logic is_counter;
@@ -56,7 +56,7 @@ diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
    logic allowed;
  
    assign in_regs    = req_addr[9:8] == 2'd0;
-@@ -73,7 +75,8 @@
+@@ -77,7 +79,8 @@
    assign is_ctrl    = in_regs && reg_index == 8'h00;
    assign is_status  = in_regs && reg_index == 8'h01;
    assign is_config  = in_regs && reg_index >= 8'h02 && reg_index <= 8'h06;
@@ -65,18 +65,19 @@ diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
 +  assign is_clipped = in_regs && reg_index == 8'h15;
    assign allowed    = idle || req_forced;
  
-   // ACCESS SEQUENCE
-@@ -251,6 +254,24 @@
+   // COPY AFTER A CORE RESET
+@@ -286,6 +289,25 @@
      end
    end
  
 +  // CLIPPED WORDS
-+  // Any write clears the count, at any time. A word clipped in the cycle of
-+  // the clear is counted after it.
++  // Any write that the core performs clears the count, at any time; one
++  // held between a core reset and the copy does not. A word clipped in the
++  // cycle of the clear is counted after it.
 +  logic [15:0] count_clipped;
 +  logic        clear_clipped;
 +
-+  assign clear_clipped = exec && req_we && is_clipped;
++  assign clear_clipped = exec && req_we && is_clipped && !held;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -91,7 +92,7 @@ diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
    // ANSWER
    logic [31:0] reg_value;
    logic        refused;
-@@ -275,7 +296,8 @@
+@@ -310,7 +332,8 @@
          3'd1:    reg_value = {16'd0, count_overruns};
          3'd2:    reg_value = {16'd0, count_skipped};
          3'd3:    reg_value = {16'd0, count_abandoned};
@@ -112,7 +113,7 @@ diff -ruN a/rtl/ova_rx.sv b/rtl/ova_rx.sv
    logic        skipped;
    logic        abandoned;
    logic        span_done;
-@@ -194,7 +195,8 @@
+@@ -196,7 +197,8 @@
      .word_ready   (word_ready),
      .word_last    (word_last),
      .word_restart (word_restart),
@@ -122,7 +123,7 @@ diff -ruN a/rtl/ova_rx.sv b/rtl/ova_rx.sv
    );
  
    phase_tracker u_phase_tracker (
-@@ -338,6 +340,7 @@
+@@ -340,6 +342,7 @@
      .skipped        (skipped),
      .abandoned      (abandoned),
      .span_done      (span_done),

@@ -80,6 +80,18 @@ module cfg_bridge (
   assign is_counter = in_regs && reg_index >= 8'h10 && reg_index <= 8'h14;
   assign allowed    = idle || req_forced;
 
+  // COPY AFTER A CORE RESET
+  // After a short core reset, a request raised as the register side saw the
+  // reset can still reach the core ahead of the copy. A host access is then
+  // refused with no effect, and so is a forced CTRL write that comes before
+  // the copy's first write (GRID_STEP), so that RUN never rises on a cleared
+  // configuration.
+  logic copy_pending;
+  logic copy_started;
+  logic held;
+
+  assign held = copy_pending && (!req_forced || (is_ctrl && !copy_started));
+
   // ACCESS SEQUENCE
   acc_state_t acc_state;
   logic [1:0] read_wait;
@@ -88,8 +100,8 @@ module cfg_bridge (
   logic       table_write;
 
   assign exec        = acc_state == ACC_EXEC;
-  assign table_read  = (in_taper || in_twiddle) && !req_we && idle;
-  assign table_write = (in_taper || in_twiddle) && req_we && idle;
+  assign table_read  = (in_taper || in_twiddle) && !req_we && idle && !held;
+  assign table_write = (in_taper || in_twiddle) && req_we && idle && !held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,7 +180,21 @@ module cfg_bridge (
   logic [11:0] gate_width;
   logic [8:0]  taper_len;
 
-  assign config_write = exec && req_we && is_config && allowed;
+  assign config_write = exec && req_we && is_config && allowed && !held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_pending <= 1'b1;
+      copy_started <= 1'b0;
+    end else if (exec && req_forced && req_we) begin
+      if (in_regs && reg_index == 8'h02) begin
+        copy_started <= 1'b1;
+      end
+      if (is_ctrl && copy_started) begin
+        copy_pending <= 1'b0;
+      end
+    end
+  end
 
   // reg_down clears the run bit as well as masking it, so that it stays 0
   // until the register side has copied its file back.
@@ -177,7 +203,7 @@ module cfg_bridge (
       run_bit <= 1'b0;
     end else if (reg_down) begin
       run_bit <= 1'b0;
-    end else if (exec && req_we && is_ctrl) begin
+    end else if (exec && req_we && is_ctrl && !held) begin
       run_bit <= req_wdata[0];
     end
   end
@@ -289,7 +315,7 @@ module cfg_bridge (
     end
   end
 
-  assign refused = (is_config || in_taper || in_twiddle) && !allowed;
+  assign refused = held || ((is_config || in_taper || in_twiddle) && !allowed);
 
   always_ff @(posedge clk) begin
     if (req_sync && !bridge_ack) begin

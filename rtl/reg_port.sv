@@ -244,16 +244,19 @@ module reg_port (
           access_err <= 1'b1;
         end
       end else if (host_done) begin
+        // The core refuses a STATUS read only between its reset and the copy,
+        // and the read is then answered as one refused by the reset.
         host_pending <= 1'b0;
         reg_ack      <= 1'b1;
         if (!req_we && req_addr == ADDR_STATUS) begin
-          reg_rdata <= {29'd0, 1'b0, access_err, ans_rdata[0]};
+          reg_rdata <= {29'd0, ans_err, access_err, ans_rdata[0]};
         end else begin
           reg_rdata <= ans_rdata;
+          if (ans_err) begin
+            access_err <= 1'b1;
+          end
         end
-        if (ans_err) begin
-          access_err <= 1'b1;
-        end else if (req_we && req_addr == ADDR_STATUS && req_wdata[1]) begin
+        if (!ans_err && req_we && req_addr == ADDR_STATUS && req_wdata[1]) begin
           access_err <= 1'b0;
         end
       end
