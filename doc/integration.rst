@@ -139,6 +139,21 @@ the block finds, beyond the 15 ps that ``make check-models-<level>``
 allows. The error is on the safe side: a top timed with the model sees
 that hold as tighter than it is.
 
+Release 2.2: bridge after a short core reset
+--------------------------------------------
+
+Release 2.2 mends the bridge in all six levels (:doc:`plan`, sections
+"Clocks and resets" and "Bridge") and lays each out again, so every view is
+built again as for release 2.1, with the same dies, pins and floorplan
+scripts. One port outcome moves (:doc:`interface`, "Accesses that can
+meet"). After a core reset shorter than a ``clk_reg`` cycle, an access sent
+to the core at the edge at which the register side sees the reset is now
+refused: ``reg_ack`` with ``reg_rdata`` = 0 and ``ACCESS_ERR`` set, or a
+``STATUS`` read with ``CORE_RESET`` 1. In release 2.1 the core could perform
+it ahead of the register file's copy, so that a read returned the cleared
+configuration without ``ACCESS_ERR`` and a ``RUN`` write could start a span
+on the cleared gate. The top needs no change.
+
 Placement in the top
 --------------------
 

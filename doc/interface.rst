@@ -218,7 +218,7 @@ write to ``CLIPPED`` with a clipped word       the word is counted after the cle
 write of ``STATUS`` bit 1                      clears ``ACCESS_ERR``
 configuration or table access while not idle   ``reg_ack`` given, no effect, a read returns 0, ``ACCESS_ERR`` set
 any access while the core is in reset          ``reg_ack`` given at once, no effect, read returns 0, ``ACCESS_ERR`` set (``STATUS`` reads aside, counter reads included)
-access in flight at a core reset               answered as performed if the core performed it (a table write is then in the table); otherwise ``reg_ack`` at most seven cycles after the reset is seen, with no effect, read returns 0, ``ACCESS_ERR`` set; a ``STATUS`` read refused so answers with ``CORE_RESET`` 1 and ``IDLE`` 0 and leaves ``ACCESS_ERR`` as it was
+access in flight at a core reset               answered as performed if the core performed it, which it does only for an access that it took before the reset (a table write is then in the table); otherwise ``reg_ack`` at most seven cycles after the reset is seen, with no effect, read returns 0, ``ACCESS_ERR`` set; a ``STATUS`` read refused so answers with ``CORE_RESET`` 1 and ``IDLE`` 0 and leaves ``ACCESS_ERR`` as it was
 access in flight at a register-side reset      no ``reg_ack``; performed at most once (see :doc:`plan`)
 write to ``CLIPPED`` at a core reset           answered as any access in flight at a core reset; either way the reset clears the count
 write to ``CLIPPED`` at a register-side reset  no ``reg_ack``; the count is cleared or not, and goes on counting
@@ -281,8 +281,8 @@ the one that samples the request: ``reg_ack`` is driven high there. The register
 side sees a core reset at the first ``clk_reg`` edge after ``rst_core_n``
 falls and acts on it from the next edge. An access sampled at that edge or
 later is refused at once, and one sampled at the edge before it that has not
-reached the core is refused one edge later. An access that has reached the
-core by the edge at which the reset is seen is answered as above (Accesses
+reached the core is refused one edge later. An access sent to the core at
+or before the edge at which the reset is seen is answered as above (Accesses
 that can meet). A served access after a reset waits for the copy, some 40 cycles.
 
 So an access raised in the first ``clk_reg`` cycle after either reset ends,

@@ -98,9 +98,10 @@ A host access in flight when a reset arrives has this outcome:
 - At a core reset: an access that the core performs is answered as
   performed, with its read data. Otherwise it completes with the error bit set
   and ``reg_rdata`` = 0, and the core has not performed it. The core performs
-  an access that it took before the reset, and after a reset of a few ns it
-  can still take a request raised at the edge at which ``core_down`` rose. The
-  core's ``ack`` has no reset and stays high through the reset until the
+  an access that it took before the reset. After a reset of a few ns it can
+  still take a request raised at the edge at which ``core_down`` rose, but
+  then takes it ahead of the copy of the register file and refuses it
+  (Bridge). The core's ``ack`` has no reset and stays high through the reset until the
   request falls, so the register side waits six ``clk_reg`` cycles after
   ``core_down`` asserts for it, longer than either ``ack`` takes, before it
   refuses an access that is with the core. An access not yet with the core is
@@ -146,6 +147,15 @@ Forced transfers are the register side's own writes that copy its register
 file to the core after either reset. They are accepted whether or not the
 receiver is idle. A span in progress is not affected, because the engine and
 the front end use the configuration captured at the span's start.
+
+From a core reset until the copy has ended, the core performs no host
+access. It refuses each one that reaches it in that time with no effect, so
+that none reads or changes the cleared configuration, and the register side
+answers it as an access refused by the reset. The copy ends with its
+``CTRL`` write, and only with one that follows the copy's ``GRID_STEP``
+write. A forced ``CTRL`` write that reaches the core ahead of the copy
+therefore has no effect either, and ``RUN`` cannot rise on a cleared
+configuration.
 
 Front end
 ---------
