@@ -53,6 +53,15 @@ STOP_GAPS = (65, 124, 80, 101, 93, 124, 65, 72, 110, 88, 65, 124, 97, 70)
 # or from the rise of reg_req
 FROM_ACK, FROM_REQUEST = 0, 1
 
+# Register reads met by a core reset that falls and rises in the clk_reg
+# cycle before edge K, the first edge after the fall. Times are in ps from
+# edge K - 1, and every pulse ends 2.5 ns or more before K.
+REG_PERIOD_PS = 40000
+ADDR_CTRL, ADDR_GRID_STEP, ADDR_GATE_START = 0x000, 0x002, 0x004
+SHORT_LOWS_PS = (1200, 3700, 7200, 20000)
+SHORT_FALLS_PS = (400, 9100, 17800)
+SHORT_LATEST_RISE_PS = REG_PERIOD_PS - 2500
+
 
 def adc(value):
     return max(-8191, min(8191, int(math.floor(value + 0.5))))
@@ -312,6 +321,7 @@ class Run:
         self.counters = []
         self.notes = []
         self.trials = []                  # table writes around core resets
+        self.reads = []                   # register reads met by a short core reset
 
 
 def padded_taper(first):
@@ -608,6 +618,32 @@ def core_reset_run():
     return run
 
 
+def short_reset_run():
+    """Reads of GRID_STEP, GATE_START and CTRL met by a core reset shorter than a clk_reg cycle.
+
+    Each trial writes the register, then reads it first at edge K - lead,
+    where K is the first clk_reg edge after rst_core_n falls, with the reset
+    low for the given time from the given fall after edge K - 1. Most reads
+    are first sampled at K - 2, a few at K - 1 and K. CTRL is written with
+    RUN set, and no ADC word is sent, so no span starts.
+    """
+    run = Run("short_reset", 0x1820, 0x395, 1024, 256, taper_table(256), twiddle_table())
+    registers = [(ADDR_GRID_STEP, run.config.grid_step), (ADDR_GATE_START, run.config.gate_start),
+                 (ADDR_CTRL, 1)]
+    timing = []
+    for low in SHORT_LOWS_PS:
+        latest = SHORT_LATEST_RISE_PS - low
+        timing += [(2, fall, low) for fall in SHORT_FALLS_PS if fall < latest] + [(2, latest, low)]
+    timing += [(1, 5000, 3700), (1, 12000, 20000), (0, 1500, 3700), (0, 21000, 7200)]
+    for lead, fall, low in timing:
+        assert 400 <= fall and fall + low <= SHORT_LATEST_RISE_PS
+        assert lead > 0 or fall > 1000           # the read is raised 1 ns after K - 1
+        for address, value in registers:
+            run.reads.append((address, value, lead, fall, low))
+    run.notes.append("%d reads, %d pulse timings" % (len(run.reads), len(timing)))
+    return run
+
+
 # MODEL
 
 def front_end(run, check_lag=HILBERT_REACH):
@@ -736,10 +772,12 @@ def sv_ints(name, values):
 
 
 def write_vectors(runs, path):
-    sets, pieces, segments, spans, trials = [], [], [], [], []
+    sets, pieces, segments, spans, trials, reads = [], [], [], [], [], []
     for run in runs:
         run.trial_first = len(trials)
         trials += run.trials
+        run.read_first = len(reads)
+        reads += run.reads
         offset = len(sets)
         sets += run.stream.sets
         run.segment_first = len(segments)
@@ -769,6 +807,8 @@ def write_vectors(runs, path):
     lines += sv_array("RUN_TAPER_LEN", 32, [run.config.taper_len for run in runs])
     lines += sv_ints("RUN_TRIAL_FIRST", [run.trial_first for run in runs])
     lines += sv_ints("RUN_TRIALS", [len(run.trials) for run in runs])
+    lines += sv_ints("RUN_READ_FIRST", [run.read_first for run in runs])
+    lines += sv_ints("RUN_READS", [len(run.reads) for run in runs])
     lines += [""]
     lines += ["  // TABLES, 256 ENTRIES A RUN"]
     lines += sv_array("TAPER", 16, sum((run.config.taper_words for run in runs), []))
@@ -802,6 +842,15 @@ def write_vectors(runs, path):
     for field, index in (("FROM", 2), ("DELAY_PS", 3), ("LOW_PS", 4)):
         lines += sv_ints("TRIAL_%s" % field, [t[index] for t in trials])
     lines += [""]
+    lines += ["  // REGISTER READS MET BY A SHORT CORE RESET: ADDRESS, VALUE WRITTEN FIRST, CLK_REG"]
+    lines += ["  // EDGES FROM THE READ'S FIRST SAMPLE TO THE EDGE THAT SEES THE RESET, FALL AFTER"]
+    lines += ["  // THE EDGE BEFORE THAT ONE, AND LOW TIME"]
+    lines += ["  localparam int READS = %d;" % len(reads)]
+    lines += sv_array("READ_ADDR", 10, [r[0] for r in reads])
+    lines += sv_array("READ_DATA", 32, [r[1] for r in reads])
+    for field, index in (("LEAD", 2), ("FALL_PS", 3), ("LOW_PS", 4)):
+        lines += sv_ints("READ_%s" % field, [r[index] for r in reads])
+    lines += [""]
     lines += ["  // RESULT WORDS OF EACH SPAN: TLAST, TUSER, TDATA"]
     lines += ["  localparam int SPANS = %d;" % len(spans)]
     lines += sv_array("EXPECT", 67, [(tlast << 66) | (tuser << 64) | tdata
@@ -825,7 +874,8 @@ def main():
             twiddle_run(),
             back_to_back_run(),
             core_reset_run(),
-            stop_run()]
+            stop_run(),
+            short_reset_run()]
     for run in runs:
         place_stops(run)
         expect_run(run)
