@@ -95,7 +95,7 @@ top = "ova_rx_xbench"
 files = ["tests/extra/ova_rx_xbench.sv"]
 inc = ["tests/extra"]
 plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle", "+test=back_to_back",
-            "+test=reset_write", "+test=stop_in_record"]
+            "+test=reset_write", "+test=stop_in_record", "+test=short_reset"]
 timescale = "1ns/1ps"
 
 # POWER

@@ -6,7 +6,7 @@ SOURCE=${SOURCE:-build/eco1}
 CONFIG=${CONFIG:-signoff/ova_rx_eco1.toml}
 WORK=${WORK:-build/xbench/mutants}
 JOBS=${JOBS:-4}
-RUNS="imag_even imag_odd short_capture twiddle back_to_back reset_write stop_in_record"
+RUNS="imag_even imag_odd short_capture twiddle back_to_back reset_write stop_in_record short_reset"
 
 if [ ! -f "$SOURCE/design.json" ] || [ ! -d "$SOURCE/src/rtl" ] || [ ! -f "$CONFIG" ]; then
     echo "FAIL: $SOURCE/design.json, $SOURCE/src/rtl or $CONFIG is missing (make eco-source)"

@@ -1,5 +1,6 @@
 // Added testbench of ova_rx for block shifts, short second sweeps, loaded twiddle tables, table
-// writes around a core reset and stops of the stream before a record is full.
+// writes around a core reset, register reads met by a short core reset and stops of the stream
+// before a record is full.
 `timescale 1ns / 1ps
 
 module ova_rx_xbench;
@@ -95,8 +96,13 @@ module ova_rx_xbench;
     forever #20 clk_reg = ~clk_reg;
   end
 
+  int reg_cycle;                             // clk_reg edges so far
+
   initial cycle = 0;
   always @(posedge clk_core) cycle <= cycle + 1;
+
+  initial reg_cycle = 0;
+  always @(posedge clk_reg) reg_cycle <= reg_cycle + 1;
 
   // MESSAGES
   function automatic void finish_run();
@@ -483,6 +489,150 @@ module ova_rx_xbench;
              RUN_TRIALS[run], trial_outcomes[0], trial_outcomes[1], trial_outcomes[2], trials_refused);
   endtask
 
+  // SHORT CORE RESETS AROUND REGISTER READS
+  // Each trial writes a register and reads it with a core reset that falls
+  // and rises within the clk_reg cycle before edge K, the first edge after
+  // the fall, at which the register side sees the reset. The read is first
+  // sampled READ_LEAD edges before K. It may be answered as performed, with
+  // the value written and ACCESS_ERR clear, or as refused, with 0,
+  // ACCESS_ERR set and reg_ack driven high by edge K + 7. After the
+  // register side's copy a read must give the value written.
+  localparam int REFUSED_ACK_EDGES = 7;
+
+  int seen_edge;                             // edge K of the pulse in progress
+
+  task automatic short_pulse(input int lead, input real fall_ns, input real low_ns);
+    int fell_after;
+    // The task starts 1 ns after edge K - 1 - lead. With a lead of 0 that
+    // edge is K - 1 itself, so the 1 ns is taken off the fall.
+    if (lead > 0) begin
+      repeat (lead) @(posedge clk_reg);
+      #(fall_ns);
+    end else #(fall_ns - 1.0);
+    rst_core_n = 1'b0;
+    fell_after = reg_cycle;
+    seen_edge  = reg_cycle + 1;
+    #(low_ns);
+    if (reg_cycle != fell_after)
+      error($sformatf("core reset of %0.2f ns did not end before the next clk_reg edge", low_ns));
+    rst_core_n = 1'b1;
+    reset_done = 1'b1;
+  endtask
+
+  function automatic string register_name(input logic [9:0] address);
+    case (address)
+      ADDR_CTRL:       return "CTRL";
+      ADDR_GRID_STEP:  return "GRID_STEP";
+      ADDR_GATE_START: return "GATE_START";
+      default:         return $sformatf("register 0x%03h", address);
+    endcase
+  endfunction
+
+  // outcomes: performed, refused
+  int    read_outcomes [2];
+  string reads_refused;
+  int    ack_after_seen_min, ack_after_seen_max;
+
+  task automatic short_reset_read(input int trial);
+    logic [9:0]  address;
+    logic [31:0] value, read_value, status, expected_status;
+    real         fall_ns, low_ns;
+    int          lead, sample_edge, ack_edge;
+    bit          acked;
+    string       what;
+    int          number;
+    number          = trial - RUN_READ_FIRST[run];
+    address         = READ_ADDR[trial];
+    value           = READ_DATA[trial];
+    lead            = READ_LEAD[trial];
+    fall_ns         = READ_FALL_PS[trial] / 1000.0;
+    low_ns          = READ_LOW_PS[trial] / 1000.0;
+    expected_status = (address == ADDR_CTRL && value[0]) ? 32'h0 : 32'h1;
+    what = $sformatf("read %0d: %s with a core reset of %0.2f ns falling %0.2f ns after edge K-1, first sampled at K-%0d",
+                     number, register_name(address), low_ns, fall_ns, lead);
+
+    // write and check
+    reg_write(address, value);
+    expect_read(ADDR_STATUS, expected_status,
+                $sformatf("read %0d: STATUS after writing %s", number, register_name(address)));
+
+    // read met by the reset
+    reset_done = 1'b0;
+    seen_edge  = 0;
+    @(posedge clk_reg);
+    #1;
+    fork short_pulse(lead, fall_ns, low_ns); join_none
+    reg_we      = 1'b0;
+    reg_addr    = address;
+    reg_wdata   = next_random();
+    reg_req     = 1'b1;
+    sample_edge = reg_cycle + 1;
+    acked       = 1'b0;
+    read_value  = '0;
+    ack_edge    = 0;
+    for (int waited = 0; waited < ACK_LIMIT && !acked; waited++) begin
+      reg_edge();
+      if (reg_ack === 1'b1) begin
+        acked      = 1'b1;
+        read_value = reg_rdata;
+        ack_edge   = reg_cycle;
+      end
+    end
+    reg_req   = 1'b0;
+    reg_we    = next_random() > 32'h8000_0000;
+    reg_addr  = 10'(next_random());
+    reg_wdata = next_random();
+    wait (reset_done);
+    if (seen_edge - sample_edge != lead)
+      error($sformatf("%s: the reset was seen %0d edges after the first sample", what, seen_edge - sample_edge));
+    if (!acked) error($sformatf("%s: no reg_ack in %0d clk_reg cycles", what, ACK_LIMIT));
+    repeat (COPY_CYCLES) @(posedge clk_reg);
+
+    // outcome
+    reg_access(1'b0, ADDR_STATUS, next_random(), status);
+    if (status !== expected_status && status !== (expected_status | 32'h2))
+      error($sformatf("%s: STATUS read 0x%08h, expected 0x%08h or 0x%08h", what, status,
+                      expected_status, expected_status | 32'h2));
+    else if (status[1]) begin
+      if (read_value !== 32'h0)
+        error($sformatf("%s: read 0x%08h with ACCESS_ERR set, expected 0x00000000", what, read_value));
+      if (acked && ack_edge - seen_edge > REFUSED_ACK_EDGES)
+        error($sformatf("%s: refused with reg_ack driven at K+%0d, expected at most K+%0d", what,
+                        ack_edge - seen_edge, REFUSED_ACK_EDGES));
+      read_outcomes[1]++;
+      reads_refused = {reads_refused, $sformatf(" %0d", number)};
+    end else begin
+      if (read_value !== value)
+        error($sformatf("%s: read 0x%08h with ACCESS_ERR clear and reg_ack driven at K+%0d, expected 0x%08h", what, read_value,
+                        ack_edge - seen_edge, value));
+      read_outcomes[0]++;
+    end
+    if (acked && ack_edge - seen_edge < ack_after_seen_min) ack_after_seen_min = ack_edge - seen_edge;
+    if (acked && ack_edge - seen_edge > ack_after_seen_max) ack_after_seen_max = ack_edge - seen_edge;
+    expect_read(address, value, $sformatf("%s: %s after the copy", what, register_name(address)));
+
+    // clean up
+    if (status[1]) begin
+      reg_write(ADDR_STATUS, 32'h2);
+      expect_read(ADDR_STATUS, expected_status, $sformatf("read %0d: STATUS after clearing ACCESS_ERR", number));
+    end
+    if (expected_status == 32'h0) begin
+      reg_write(ADDR_CTRL, 32'h0);
+      expect_read(ADDR_STATUS, 32'h1, $sformatf("read %0d: STATUS after clearing RUN", number));
+    end
+  endtask
+
+  task automatic short_reset_reads();
+    read_outcomes      = '{0, 0};
+    reads_refused      = "";
+    ack_after_seen_min = ACK_LIMIT;
+    ack_after_seen_max = -ACK_LIMIT;
+    for (int t = 0; t < RUN_READS[run]; t++) short_reset_read(RUN_READ_FIRST[run] + t);
+    $display("%0d register reads met by a short core reset: %0d performed, %0d refused (reads%s), reg_ack driven at K+%0d to K+%0d",
+             RUN_READS[run], read_outcomes[0], read_outcomes[1], reads_refused,
+             ack_after_seen_min, ack_after_seen_max);
+  endtask
+
   // RESETS
   task automatic reset_both();
     rst_core_n   = 1'b0;
@@ -543,6 +693,7 @@ module ova_rx_xbench;
     expect_read(ADDR_STATUS, 32'h1, "STATUS after reset");
     load_config(test_name == "twiddle");
     if (RUN_TRIALS[run] > 0) reset_trials();
+    if (RUN_READS[run] > 0) short_reset_reads();
 
     number = 0;
     for (int s = 0; s < RUN_SEGMENTS[run]; s++) play_segment(RUN_SEGMENT_FIRST[run] + s, number);
