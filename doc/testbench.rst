@@ -525,8 +525,10 @@ of the engine's buffer alone, a state-1 capture cut short by a first word
 their ``reg_ack`` or in flight, and stops of the stream just before a
 record is full. It was written from the specification, the interface, the
 model and, for the last two, the faults that commit ``1e5702a`` mends, and
-takes nothing from the RTL. Every result word of every span is
-compared, all 67 bits, with the model.
+takes nothing from the RTL. A later run, ``short_reset``, reads registers
+met by a core reset shorter than a ``clk_reg`` cycle, as the interface
+gives the case. Every result word of every span is compared, all 67 bits,
+with the model.
 
 Stimulus
 ~~~~~~~~
@@ -601,6 +603,15 @@ run                 checks
                     up for the state-1 sweep after a state-0 stop, ``SPANS`` 0. Two more
                     segments stop before W + 12 and W + 40, once in each sweep, where the
                     records are full before the stop: both spans' words
+``short_reset``     57 reads of ``GRID_STEP`` (0x0000_1820), ``GATE_START`` (0x395) and
+                    ``CTRL`` (``RUN`` 1, no ADC words), each written just before, with
+                    ``RUN`` 0 otherwise. A core reset of 1.2, 3.7, 7.2 or 20 ns falls 0.4
+                    to 36.3 ns after edge K - 1 and rises 2.5 ns or more before K, the
+                    first ``clk_reg`` edge after the fall. 45 reads are first sampled at
+                    K - 2, six at K - 1 and six at K. Each gives the register's value with
+                    ``ACCESS_ERR`` clear, or 0 with it set and ``reg_ack`` driven by
+                    K + 7. 120 ``clk_reg`` cycles later ``STATUS`` agrees and the
+                    register reads back as written
 ==================  ========================================================================
 
 The taper weight of the ``imag`` runs (44860) is chosen by the generator so
@@ -631,6 +642,19 @@ access and past its ``reg_ack`` (about 240 to 280 ns); those that fall after
 ``reg_ack`` count as acknowledged first. The run prints how many writes
 ended each way. At 9.615 ns 54 were acknowledged before the reset, 10 in
 flight were performed and 11 refused; at 8.741 ns 56, 9 and 10.
+
+In ``short_reset`` the bench counts ``clk_reg`` edges and fails the run
+if K is not the planned number of edges after the read's first sample, or
+if an edge comes while the reset is low. The read is raised 1 ns after an
+edge, as every access of the bench, and ``reg_ack`` is counted at the edge
+that drives it high, one before the host samples it. A read answered
+without ``ACCESS_ERR`` must give the register's value, because the register
+side copies its file back to the core after every core reset before it
+serves the host (:doc:`interface`, "Reset release"). ``STATUS`` must read 1
+(0 for ``CTRL``, whose ``RUN`` is still set) with ``ACCESS_ERR`` as the read
+showed. The bench then clears ``ACCESS_ERR`` or ``RUN`` where set and reads
+``STATUS`` again. The run prints how many reads ended each way and the
+range of ``reg_ack`` edges from K.
 
 ``stop_in_record`` adapts the failing case's waveform (0.19 turn a word at
 ``GRID_STEP`` 0x2000) to the ten-word patterns: at 0.1 turn a word,
@@ -719,7 +743,8 @@ The bench runs from the project root as an ``[[extra_bench]]`` entry::
     files = ["tests/extra/ova_rx_xbench.sv"]
     inc = ["tests/extra"]
     plusargs = ["+test=imag_even", "+test=imag_odd", "+test=short_capture", "+test=twiddle",
-                "+test=back_to_back", "+test=reset_write", "+test=stop_in_record"]
+                "+test=back_to_back", "+test=reset_write", "+test=stop_in_record",
+                "+test=short_reset"]
     timescale = "1ns/1ps"
 
 Sign-off runs an added bench only in its coverage and mutation checks, not
@@ -749,6 +774,21 @@ of the ten stops gives ``IDLE`` 0 after the stream stops, 8,192 result
 words, ``ABANDONED`` 0 and ``SPANS`` one up; the two full records give
 their spans there too.
 
+``short_reset`` fails on the RTL of commit ``748489e``, in copies of
+release 1.1 and of the grade. In release 1.1 34 of the 45 reads first
+sampled at K - 2 are answered with the core's value after its reset
+(0x0000_8000 for ``GRID_STEP``, 0 for the others) and ``ACCESS_ERR``
+clear, with ``reg_ack`` driven at K + 3 or K + 4. These are all whose
+reset falls 0.4 to 17.8 ns after K - 1,
+except the ``GRID_STEP`` and ``GATE_START`` reads of the 20 ns pulse at
+17.5 ns. The later falls and every read first sampled at K - 1 or K are
+refused. In the grade (8.741 ns) 41 of the 45 fail in the same way. With a
+bridge that refuses every host access from a core reset until the copy is
+over, all 57 reads are refused in both copies (``reg_ack`` driven at K + 1
+to K + 7) and the run passes. With ``short_reset`` added, sign-off's
+``rtl_simulation_s`` for all eight runs was 5.3 s in the unpatched copy of
+release 1.1 and 4.1 s in the mended one.
+
 Limits
 ~~~~~~
 
@@ -769,6 +809,16 @@ Limits
   times, 10 ps or more from any ``clk_reg`` edge, and every sweep starts at
   the same phase of the ten-word pattern, so ``stop_in_record`` meets one
   alignment of points to words (W = 1,380 in every sweep).
+- ``short_reset`` cannot tell which outcome a read should have either. A
+  block that refuses every read met by a core reset passes it, so the
+  check of a performed read's value has been seen to act only on the
+  faulty RTL. It reads three registers and nothing else: no table access,
+  counter or ``STATUS`` read, and no write, meets its short resets, and no
+  span is in progress. Its pulses are placed 0.4 ns or more after an edge and end
+  2.5 ns or more before K in a zero-delay simulation, and the phase of
+  ``clk_core`` to ``clk_reg`` is whatever the two clocks give. The latest
+  refused reads were answered at K + 7, on the bound itself, so an answer
+  one cycle later fails the run.
 
 Options
 -------
