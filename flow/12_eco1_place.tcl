@@ -19,7 +19,9 @@ close $file
 source $build_dir/cones.tcl
 
 # A net of the routed database that already carries a value is taken where
-# it has room for one more load, nearest to the cell's first placed pin.
+# it has room for one more load. Where several nets carry it (a buffer tree,
+# the reset tree), the pin is connected to the one with the fewest loads for
+# now and moves to the nearest one with room once the cell is placed.
 set new_nets {}
 proc eco_net {reference} {
   global new_nets fanout_limit
@@ -49,6 +51,7 @@ proc eco_net {reference} {
 }
 
 set created {}
+set provisional {}
 foreach entry [concat $eco_cells $eco_registers] {
   lassign $entry name master_name pins
   set master [[ord::get_db] findMaster $master_name]
@@ -57,6 +60,9 @@ foreach entry [concat $eco_cells $eco_registers] {
   foreach pin $pins {
     lassign $pin pin_name kind value
     [$inst findITerm $pin_name] connect [eco_net [list $kind $value]]
+    if {$kind ne "new" && [llength $value] > 1} {
+      dict set provisional "[$inst getName]/$pin_name" [list $inst $pin_name $value]
+    }
   }
 }
 puts "eco: [llength $created] cells created, [dict size $new_nets] new nets"
@@ -109,10 +115,12 @@ puts "eco: [llength $removed] cells of the replaced logic removed"
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of its placed neighbours' pins, passing
 # over the copy until every cell has a place, then legalization moves only
-# new cells into free sites.
+# new cells into free sites. Pins on a provisional copy count only when a
+# pass places nothing without them, because that copy may stand anywhere.
 set placed {}
 set pending $created
 set rounds 0
+set use_provisional 0
 while {[llength $pending] && $rounds < 50} {
   set left {}
   foreach inst $pending {
@@ -122,6 +130,8 @@ while {[llength $pending] && $rounds < 50} {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set key "[$inst getName]/[[$term getMTerm] getName]"
+      if {!$use_provisional && [dict exists $provisional $key]} { continue }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} { continue }
@@ -140,6 +150,7 @@ while {[llength $pending] && $rounds < 50} {
     $inst setPlacementStatus PLACED
     dict set placed $inst 1
   }
+  set use_provisional [expr {[llength $left] == [llength $pending]}]
   set pending $left
   incr rounds
 }
@@ -148,6 +159,43 @@ if {[llength $pending]} {
   error "placement"
 }
 legalize_new_cells_in_regions $created
+
+# NEAREST COPIES
+# The distance to a copy is the one to its nearest pin.
+proc copy_distance {net inst} {
+  set here [inst_center $inst]
+  set best -1
+  foreach term [$net getITerms] {
+    if {[$term getInst] eq $inst} { continue }
+    set distance [distance_um [inst_center [$term getInst]] $here]
+    if {$best < 0 || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+set far_copies 0
+dict for {key entry} $provisional {
+  lassign $entry inst pin_name value
+  set term [$inst findITerm $pin_name]
+  set first [$term getNet]
+  $term disconnect
+  set best ""
+  set best_distance 0
+  foreach name $value {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [loads $net] >= $fanout_limit} { continue }
+    set distance [copy_distance $net $inst]
+    if {$distance < 0} { continue }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { set best $first }
+  $term connect $best
+  if {$best_distance > $eco_near} { incr far_copies }
+}
+puts "eco: [dict size $provisional] pins moved to their nearest copy, $far_copies of them over $eco_near um away"
 
 # CLOCK LEAVES
 # A leaf is ungated when the path from its driver up to the clk_core port
