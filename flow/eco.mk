@@ -131,7 +131,7 @@ check-frozen-except-$(ECO_NAME): $(ECO_BUILD)/final.def
 # RECORDED LAYOUTS
 # Each level's layout must rebuild byte for byte as the layout record keeps
 # it. RELEASE_RECORD=runs/signoff_3.rst checks a 1.0 layout of release 1.0.
-RELEASE_RECORD ?= runs/route_6.rst
+RELEASE_RECORD ?= runs/route_7.rst
 
 .PHONY: check-release-def
 check-release-def: $(ROUTE_BUILD)/final.def
