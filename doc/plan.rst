@@ -155,7 +155,9 @@ answers it as an access refused by the reset. The copy ends with its
 ``CTRL`` write, and only with one that follows the copy's ``GRID_STEP``
 write. A forced ``CTRL`` write that reaches the core ahead of the copy
 therefore has no effect either, and ``RUN`` cannot rise on a cleared
-configuration.
+configuration. In ``test_mode`` the core does not wait for the copy,
+because the register side sees a test-mode core reset only if a ``clk_reg``
+edge falls in it, and otherwise sends none.
 
 Front end
 ---------

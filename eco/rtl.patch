@@ -40,7 +40,7 @@ diff -ruN a/rtl/adc_input.sv b/rtl/adc_input.sv
 diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
 --- a/rtl/cfg_bridge.sv
 +++ b/rtl/cfg_bridge.sv
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    input  logic        skipped,
    input  logic        abandoned,
    input  logic        span_done,
@@ -48,7 +48,7 @@ diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
  
    // TABLES
    output logic        tw_men,
-@@ -68,6 +69,7 @@
+@@ -69,6 +70,7 @@
    logic is_status;
    logic is_config;
    logic is_counter;
@@ -56,7 +56,7 @@ diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
    logic allowed;
  
    assign in_regs    = req_addr[9:8] == 2'd0;
-@@ -77,7 +79,8 @@
+@@ -78,7 +80,8 @@
    assign is_ctrl    = in_regs && reg_index == 8'h00;
    assign is_status  = in_regs && reg_index == 8'h01;
    assign is_config  = in_regs && reg_index >= 8'h02 && reg_index <= 8'h06;
@@ -66,7 +66,7 @@ diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
    assign allowed    = idle || req_forced;
  
    // COPY AFTER A CORE RESET
-@@ -286,6 +289,25 @@
+@@ -291,6 +294,25 @@
      end
    end
  
@@ -92,7 +92,7 @@ diff -ruN a/rtl/cfg_bridge.sv b/rtl/cfg_bridge.sv
    // ANSWER
    logic [31:0] reg_value;
    logic        refused;
-@@ -310,7 +332,8 @@
+@@ -315,7 +337,8 @@
          3'd1:    reg_value = {16'd0, count_overruns};
          3'd2:    reg_value = {16'd0, count_skipped};
          3'd3:    reg_value = {16'd0, count_abandoned};
@@ -123,7 +123,7 @@ diff -ruN a/rtl/ova_rx.sv b/rtl/ova_rx.sv
    );
  
    phase_tracker u_phase_tracker (
-@@ -340,6 +342,7 @@
+@@ -341,6 +343,7 @@
      .skipped        (skipped),
      .abandoned      (abandoned),
      .span_done      (span_done),

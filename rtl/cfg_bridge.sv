@@ -3,6 +3,7 @@ module cfg_bridge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reg_down,       // register side reset seen in this domain
+  input  logic        test_mode,
 
   // BRIDGE
   input  logic        req_sync,
@@ -85,7 +86,9 @@ module cfg_bridge (
   // reset can still reach the core ahead of the copy. A host access is then
   // refused with no effect, and so is a forced CTRL write that comes before
   // the copy's first write (GRID_STEP), so that RUN never rises on a cleared
-  // configuration.
+  // configuration. test_mode ends the wait, because a test-mode reset
+  // between two clk_reg edges brings no copy and would leave every host
+  // access refused.
   logic copy_pending;
   logic copy_started;
   logic held;
@@ -186,6 +189,8 @@ module cfg_bridge (
     if (!rst_n) begin
       copy_pending <= 1'b1;
       copy_started <= 1'b0;
+    end else if (test_mode) begin
+      copy_pending <= 1'b0;
     end else if (exec && req_forced && req_we) begin
       if (in_regs && reg_index == 8'h02) begin
         copy_started <= 1'b1;

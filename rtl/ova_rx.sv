@@ -318,6 +318,7 @@ module ova_rx #(
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .reg_down       (reg_down),
+    .test_mode      (test_mode),
     .req_sync       (req_sync),
     .req_forced     (req_forced),
     .req_we         (req_we),

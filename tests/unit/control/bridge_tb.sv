@@ -119,6 +119,7 @@ module bridge_tb;
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .reg_down       (reg_down),
+    .test_mode      (1'b0),
     .req_sync       (req_sync),
     .req_forced     (req_forced),
     .req_we         (req_we),
