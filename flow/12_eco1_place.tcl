@@ -161,24 +161,35 @@ if {[llength $pending]} {
 legalize_new_cells_in_regions $created
 
 # NEAREST COPIES
-# The distance to a copy is the one to its nearest pin.
+# Every provisional pin leaves its copy first, and the distance to a copy is
+# the one to its nearest pin of the routed database, so that no new cell
+# draws another to a copy that stands far from both.
+set new_cells {}
+foreach inst $created { dict set new_cells [$inst getName] 1 }
+
 proc copy_distance {net inst} {
+  global new_cells
   set here [inst_center $inst]
   set best -1
   foreach term [$net getITerms] {
-    if {[$term getInst] eq $inst} { continue }
+    if {[dict exists $new_cells [[$term getInst] getName]]} { continue }
     set distance [distance_um [inst_center [$term getInst]] $here]
     if {$best < 0 || $distance < $best} { set best $distance }
   }
   return $best
 }
 
-set far_copies 0
+set first_copies {}
 dict for {key entry} $provisional {
   lassign $entry inst pin_name value
   set term [$inst findITerm $pin_name]
-  set first [$term getNet]
+  dict set first_copies $key [$term getNet]
   $term disconnect
+}
+
+set far_copies 0
+dict for {key entry} $provisional {
+  lassign $entry inst pin_name value
   set best ""
   set best_distance 0
   foreach name $value {
@@ -191,8 +202,8 @@ dict for {key entry} $provisional {
       set best_distance $distance
     }
   }
-  if {$best eq ""} { set best $first }
-  $term connect $best
+  if {$best eq ""} { set best [dict get $first_copies $key] }
+  [$inst findITerm $pin_name] connect $best
   if {$best_distance > $eco_near} { incr far_copies }
 }
 puts "eco: [dict size $provisional] pins moved to their nearest copy, $far_copies of them over $eco_near um away"
