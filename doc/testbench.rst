@@ -386,8 +386,8 @@ the ``ABANDONED`` read and the check of the next pair. The team simulator gives
 the same counters for ``reset_core``, ``restart``, ``lowlevel`` and
 ``tone256``.
 
-Sign-off's mutation check catches 29 of the 30 mutants drawn over all modules
-and 20 of 20 in control logic. The survivor forces the state held from a
+In release 1.0 sign-off's mutation check caught 29 of the 30 mutants drawn
+over all modules and 20 of 20 in control logic. The survivor forces the state held from a
 dropped word's first-word marker to 0 whenever a word is accepted. The input
 stage then gives another ``word_state``, but only on words without a
 first-word marker, and span control reads the state only with a start event,
@@ -403,6 +403,33 @@ on a second mutant that loses the state as the marked word is dropped
 (``MUTANT=tests/mutant/held_state_on_drop.patch``), which also fails the
 ``markers`` run. The equivalence checker gave no answer on the survivor, on
 the whole block or on the front end alone.
+
+The draw follows the RTL, so the mended bridge of release 2.2 drew other
+mutants (``runs/signoff_10.rst``). Over all modules 25 were caught, 2 hung, 2
+were equivalent and 3 survived; in control logic 19 were caught, 2 were
+equivalent and 1 survived. The check passes with these, and each survivor
+has an outcome:
+
+=============================================  ==========================================================
+survivor                                       outcome
+=============================================  ==========================================================
+``u_adc_input.held_state`` stuck at 0          the survivor above
+``is_ctrl`` stuck at 0 in the bridge's hold    caught by the bridge unit bench (``make -C
+                                               tests/unit/control sim-bridge``), section "Short core
+                                               reset anywhere in the copy, RUN set": a forced ``CTRL``
+                                               write ahead of the copy raises ``RUN`` on the cleared
+                                               configuration
+register reset stuck high in ``test_mode``     caught by the same bench, section "Register reset in
+                                               test mode": the register file keeps its values
+``load`` inverted in ``gate_unit``             argued: the gate settings change only at a span's
+                                               capture, which comes before its first job, so settings
+                                               loaded on every engine clock but the job start are the
+                                               same by the gate pass
+=============================================  ==========================================================
+
+The frozen bench is not changed, so the sign-off draw still shows the
+first three. The unit bench is outside sign-off and CI, and the argument
+for the fourth is not machine-checked.
 
 Trial mutant draws
 ------------------

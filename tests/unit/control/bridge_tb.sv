@@ -35,6 +35,7 @@ module bridge_tb;
   logic [31:0] reg_rdata;
   logic        reg_ack;
 
+  logic test_mode   = 1'b0;
   logic span_busy   = 1'b0;
   logic cfg_capture = 1'b0;
   logic pulse_dropped   = 1'b0;
@@ -51,10 +52,10 @@ module bridge_tb;
   logic core_down;
   logic reg_down;
 
-  reset_sync u_core_reset (.clk(clk_core), .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_rst_n));
-  reset_sync u_reg_reset  (.clk(clk_reg),  .rst_in_n(rst_reg_n),  .test_mode(1'b0), .rst_out_n(reg_rst_n));
-  reset_copy u_core_down  (.clk(clk_reg),  .rst_in_n(rst_core_n), .test_mode(1'b0), .rst_out_n(core_up_reg_n));
-  reset_copy u_reg_down   (.clk(clk_core), .rst_in_n(rst_reg_n),  .test_mode(1'b0), .rst_out_n(reg_up_core_n));
+  reset_sync u_core_reset (.clk(clk_core), .rst_in_n(rst_core_n), .test_mode(test_mode), .rst_out_n(core_rst_n));
+  reset_sync u_reg_reset  (.clk(clk_reg),  .rst_in_n(rst_reg_n),  .test_mode(test_mode), .rst_out_n(reg_rst_n));
+  reset_copy u_core_down  (.clk(clk_reg),  .rst_in_n(rst_core_n), .test_mode(test_mode), .rst_out_n(core_up_reg_n));
+  reset_copy u_reg_down   (.clk(clk_core), .rst_in_n(rst_reg_n),  .test_mode(test_mode), .rst_out_n(reg_up_core_n));
 
   assign core_down = !core_up_reg_n;
   assign reg_down  = !reg_up_core_n;
@@ -119,7 +120,7 @@ module bridge_tb;
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .reg_down       (reg_down),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .req_sync       (req_sync),
     .req_forced     (req_forced),
     .req_we         (req_we),
@@ -267,6 +268,11 @@ module bridge_tb;
   // a table's request register neither, so either outlasts a later core reset.
   realtime core_ack_time = 0;
   realtime table_take_time = 0;
+  realtime copy_end_time = 0;
+
+  always @(negedge u_reg_port.forced_pending) begin
+    copy_end_time = $realtime;
+  end
 
   always @(posedge bridge_ack) begin
     core_ack_time = $realtime;
@@ -397,6 +403,26 @@ module bridge_tb;
     end
     repeat (4) @(negedge clk_reg);
   endtask
+
+  // RUN AFTER A CORE RESET
+  // While armed, RUN may rise only once the core holds the register file's
+  // configuration.
+  logic watch_run = 1'b0;
+  logic run_before = 1'b0;
+  int   run_rises;
+
+  always @(posedge clk_core) begin
+    if (watch_run && run && !run_before) begin
+      run_rises++;
+      expect_true("core configuration equal to the register file's as RUN rises",
+                  u_cfg_bridge.grid_step == u_reg_port.grid_step &&
+                  u_cfg_bridge.grid_start == u_reg_port.grid_start &&
+                  u_cfg_bridge.gate_start == u_reg_port.gate_start &&
+                  u_cfg_bridge.gate_width == u_reg_port.gate_width &&
+                  u_cfg_bridge.taper_len == u_reg_port.taper_len);
+    end
+    run_before <= run;
+  end
 
   task automatic settle();
     repeat (4) @(negedge clk_reg);
@@ -573,6 +599,7 @@ module bridge_tb;
       realtime     reset_end_time;
       realtime     take_time;
       bit          taken;
+      bit          taken_late;
       value    = $urandom;
       to_table = phase % 2;
       addr     = to_table ? 10'h100 + 10'(phase) : GRID_STEP;
@@ -594,11 +621,17 @@ module bridge_tb;
       join
       expect_true($sformatf("phase %0d: access answered across a core reset", phase), last_acked);
       // A request raised at the edge at which core_down rises may be taken by
-      // the core once a short reset is over; it is then answered as done
-      take_time = to_table ? table_take_time : core_ack_time;
-      taken     = (take_time > request_time && take_time < reset_time)
-               || (take_time > reset_end_time && take_time < ack_time);
+      // the core once a short reset is over. Ahead of the end of the copy it is
+      // refused, after it answered as done.
+      take_time  = to_table ? table_take_time : core_ack_time;
+      taken_late = take_time > reset_end_time && take_time < ack_time && take_time < copy_end_time;
+      taken      = (take_time > request_time && take_time < reset_time)
+                || (take_time > reset_end_time && take_time < ack_time && !taken_late);
       access(1'b0, STATUS, 32'd0);
+      if (taken_late) begin
+        expect_true($sformatf("phase %0d: error for an access the core took ahead of the copy", phase),
+                    last_rdata[1]);
+      end
       if (reset_time > request_time && reset_time < ack_time - 2 * REG_HALF && !taken) begin
         expect_true($sformatf("phase %0d: error for an access cut by a core reset", phase), last_rdata[1]);
       end
@@ -806,6 +839,51 @@ module bridge_tb;
       wait_forced_copy();
       check_config();
     end
+
+    // The sweep covers the whole copy, so that one short reset falls just
+    // before the edge that sends the copy's CTRL write
+    section = "Short core reset anywhere in the copy, RUN set";
+    write_config(32'h0000_2468, 32'h0001_3579, 32'd11, 32'd222, 32'd33);
+    write_ok(CTRL, 32'h1);
+    host_run  = 1'b1;
+    run_rises = 0;
+    watch_run = 1'b1;
+    for (int offset = 0; offset < 150; offset++) begin
+      core_reset(200.0);
+      wait (u_reg_port.forced_pending && bridge_req);
+      #(11.0 * offset);
+      core_reset(3.0);
+      wait_forced_copy();
+      expect_true($sformatf("offset %0d: core configuration after the copy", offset),
+                  u_cfg_bridge.grid_step == host_grid_step &&
+                  u_cfg_bridge.grid_start == host_grid_start &&
+                  u_cfg_bridge.gate_start == host_gate_start &&
+                  u_cfg_bridge.gate_width == host_gate_width &&
+                  u_cfg_bridge.taper_len == host_taper_len);
+      expect_true($sformatf("offset %0d: RUN after the copy", offset), run === 1'b1);
+    end
+    watch_run = 1'b0;
+    expect_true("RUN rose once after each reset", run_rises >= 150);
+    write_ok(CTRL, 32'h0);
+    host_run = 1'b0;
+    check_config();
+
+    // With the synchronizers bypassed, a register reset between two clk_reg
+    // edges clears the register file by itself
+    section = "Register reset in test mode";
+    write_config(32'h0000_7777, 32'h0002_0000, 32'd5, 32'd55, 32'd7);
+    test_mode = 1'b1;
+    @(posedge clk_reg);
+    #2;
+    rst_reg_n = 1'b0;
+    #2;
+    rst_reg_n = 1'b1;
+    repeat (4) @(negedge clk_reg);
+    test_mode = 1'b0;
+    forget_host_values();
+    wait_forced_copy();
+    read_expect(STATUS, 32'h1);
+    check_config();
 
     $display("bridge_tb: %0d checks, %0d failed", checks, errors);
     if (errors != 0) begin
