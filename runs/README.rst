@@ -372,6 +372,36 @@ did not produce the figure.
      - 0
      - 0.879 to 0.897
      - ``signoff_9.rst``
+   * - layouts of the mended bridge, 67215e3 and 23c50d2
+     - six levels
+     - ECO stage
+     - +0.143 to +0.343
+     - 0
+     - +0.050 to +0.072
+     - -
+     - -
+     - -
+     - ``route_7.rst``
+   * - release run of 3442a10, bridge before the test-mode mend
+     - six levels
+     - sign-off of both 1.0 levels, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff_10.rst``
+   * - release run of da5af95, release 2.2
+     - six levels
+     - sign-off of six levels; two passed
+     - +0.144 to +0.343
+     - 0
+     - +0.044 to +0.057
+     - -
+     - 0
+     - 0.881 to 0.902
+     - ``signoff_10.rst``
    * - grade revb, notch obstruction in the floorplan
      - 49,007 cells
      - ECO stage
@@ -481,3 +511,10 @@ The reset crossing row is the gate-level check of the copies of each
 domain's reset in the other domain. Before the mend (321333d) 183 and 206
 flip-flops sampled the two copies, and after it (1e5702a) one each, on the
 synthesized and routed netlists alike. It has no timing figures.
+
+The layout row of ``route_7.rst`` is the flow's own figures after its last
+stage. The release run of ``3442a10`` failed the frozen bench's
+``directed`` run on both 1.0 levels and was stopped. The release run of
+``da5af95`` rebuilt the six layouts of ``route_7.rst`` byte for byte; its
+slacks and areas are sign-off's on all six levels, of which ``ova_rx`` and
+``ova_rx_revb`` passed.
