@@ -152,7 +152,12 @@ refused: ``reg_ack`` with ``reg_rdata`` = 0 and ``ACCESS_ERR`` set, or a
 ``STATUS`` read with ``CORE_RESET`` 1. In release 2.1 the core could perform
 it ahead of the register file's copy, so that a read returned the cleared
 configuration without ``ACCESS_ERR`` and a ``RUN`` write could start a span
-on the cleared gate. The top needs no change.
+on the cleared gate. The top needs no change. Power on the workload is
+56.5 to 56.8 mW for the 1.x levels and 62.6 and 63.1 mW for the grade, up
+to 0.6 mW above release 2.1 (``runs/signoff_10.rst``). The two ECO 1 levels
+of release 2.2 are not signed off: sign-off's equivalence check leaves part
+of the resampler's multiplier undecided on them, while its RTL check and
+gate-level simulation pass. The README gives each level's state.
 
 Placement in the top
 --------------------
